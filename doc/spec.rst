@@ -1,0 +1,437 @@
+armavir-rte specification
+=========================
+
+armavir-rte is the replication tree expander of one network port's collective offload engine. The engine
+hands it broadcast segment descriptors. For every segment the block looks up the context's spanning tree,
+sends one descriptor to each valid child on four 128-bit lanes, counts the children's acks in eight count
+banks, and retires finished segments in sequence order as cumulative acks to the engine. It is one flat
+level, ``armavir_rte``, in ASAP7 at 1.0 GHz with 18 SRAM macros.
+
+Ports and software-visible registers are listed in :doc:`interface`. This document describes how the block
+works, its pipelines and budgets, and the derivations behind the floorplan and the constraints.
+
+Parameters
+----------
+
+=============  =======  ===============================================================
+Name           Value    Meaning
+=============  =======  ===============================================================
+``CONTEXTS``   64       collective contexts
+``CHILDREN``   8        child slots per context (entries of a context table row)
+``LANES``      4        output lanes
+``BANKS``      8        count banks
+``INFLIGHT``   16       in-flight segments per context (8 is the only other legal value)
+=============  =======  ===============================================================
+
+INFLIGHT sets the count-bank depth (``CONTEXTS * INFLIGHT / BANKS`` words, so 128 at 16 and 64 at 8),
+the done bitmaps and the largest child window. All sizes below are given for INFLIGHT = 16.
+
+Normal operation
+----------------
+
+Configuration
+~~~~~~~~~~~~~
+
+Software configures a context with packets on the ingress stream. Two tables hold the tree:
+
+* The context table (one ``fakeram7_64x256``) has one 256-bit row per context holding eight 32-bit child
+  entries. Entry ``k`` is at bits ``[32k+31:32k]``.
+* The parent table (one ``fakeram7_64x28``) has one 28-bit entry per context. It identifies this node to the
+  children, so every lane descriptor carries it.
+
+A child entry contains a valid bit, the child's window and its route:
+
+=========  ==========  ===========================================================
+Bits       Field       Meaning
+=========  ==========  ===========================================================
+[31]       valid       the child slot is in use
+[30:27]    window_m1   child window W minus one, so W runs from 1 to 16
+[26:0]     route       opaque to the block, copied to the lane descriptor
+=========  ==========  ===========================================================
+
+With INFLIGHT = 8 a window above 8 acts as 8.
+
+A row is written whole, because the context table has no bit mask. Software first loads a 256-bit staging
+register with four STAGE packets (64 bits each) and then sends CTX_WRITE, which writes the staging register
+to the context's row and the packet's 28-bit parent entry to the parent table in the same cycle. CTX_WRITE
+also clears the context's eight child-sequence valid flags, so the next segment sent to each child carries
+child sequence number 0.
+
+A context is unusable until ENABLE. ENABLE may load the context's first sequence number (see
+`Sequence numbers after a reset`_). DISABLE and FLUSH are described under `Disable, flush and the window
+timeout`_.
+
+Segments
+~~~~~~~~
+
+A segment descriptor names a context, a 32-bit upstream tag and a 32-bit payload. The block gives it the
+context's next 16-bit sequence number ``s``. The segment occupies slot ``s mod 16`` of the context until it
+retires, and its count entry lives in count bank ``(s + ctx) mod 8`` at word ``{ctx, s[3]}``.
+
+The block sends one lane descriptor to every child whose entry is valid. Children are packed onto the
+lanes in slot order: with ``n`` valid children, the first four go out together on lanes 0 to ``min(n,4)-1``
+and, when ``n > 4``, the rest follow one cycle later on lanes 0 to ``n-5``. So a context with up to four
+children issues one segment per cycle and one with five to eight children one segment every two cycles.
+
+Each lane descriptor carries the child's per-child sequence number, which counts the segments sent to that
+child of that context. It is kept in the child window tracker, one ``fakeregfile_64x64`` bank per child
+slot with one word per context (bits [15:0] hold the next child sequence number, bits [63:16] are written
+as zero). The word is read at lookup and written at issue only. A per-context, per-child valid flag in
+flops says whether the word holds a number yet. CTX_WRITE and reset clear the flags, and a cleared flag
+makes the child start at 0.
+
+Windows
+~~~~~~~
+
+Two windows bound a context's segments in flight. ``oldest`` is the sequence number of the context's
+oldest segment that has not retired, and ``next`` the number that the next admitted segment gets.
+
+* The context window is 16: a segment is admitted only while ``next - oldest < 16`` (modulo ``2**16``).
+  Otherwise it waits in I1.
+* A child window W applies to each valid child: segment ``s`` is issued only while ``s - oldest < W`` for
+  every valid child. Otherwise the segment waits in I4.
+
+Both stalls hold the whole segment pipeline in order, because segments leave in stream order. The context
+window makes sure that a slot and a count word are never reused before their segment has retired.
+
+Acks and counting
+~~~~~~~~~~~~~~~~~
+
+A child acknowledges each descriptor on one of the four ack ports with the context, the context sequence
+number and its child slot. Any port can carry any child. At issue the segment's count entry is written with
+the count of children sent, the bitmap of their slots, the full sequence number and the upstream tag:
+
+=========  ==============  =====================================================
+Bits       Field           Meaning
+=========  ==============  =====================================================
+[63:60]    remaining       children that have not acked, 0 to 8
+[59:52]    outstanding     bitmap of child slots that have not acked
+[51:36]    seq             full context sequence number of the segment
+[35:32]    zero            written as zero
+[31:0]     tag             upstream tag from the segment descriptor
+=========  ==============  =====================================================
+
+An ack is applied by one read-modify-write of its count word. The ack matches only when the word's ``seq``
+equals the ack's sequence number and its child's bit is set in ``outstanding``. A matching ack clears the
+bit and lowers ``remaining`` by one, and the segment completes when ``outstanding`` reaches zero. Every
+other ack (stale, from the future, for a child that was not sent, or a duplicate) is dropped, increments
+the ack error counter and leaves the word unchanged.
+
+Acks that name the same context and sequence number in one cycle are merged first. Each child bit counts
+once; a child bit that arrives twice in one cycle counts as one error. So two ports carrying the same
+child's ack for one segment in one cycle lower the count by one and raise the error counter by one.
+
+Retire
+~~~~~~
+
+Retire keeps two flop bitmaps per context, ``done`` and ``aborted``, one bit per slot, and an ``armed``
+bitmap that says the slot's issue write has landed in its count bank. Every cycle it picks one context
+whose oldest slot is done (round robin over the 64 contexts) and takes the run of consecutive done slots
+from ``oldest``, at most four and all with the same aborted flag. It sends one cumulative ack upstream that
+names the newest segment of the run, its tag, the run length and the aborted flag, and it moves ``oldest``
+past the run. Up to four segments therefore retire per cycle, in sequence order, the way a processor's
+completion buffer retires finished instructions ("Evaluation of the PowerPC 620 microprocessor", section
+"The PowerPC 620 Microprocessor", complete stage).
+
+The tag of the newest segment comes with its completion when the run ends on the segment that has just
+completed. Otherwise retire reads the tag from the count bank.
+
+Pipelines
+---------
+
+Cycle numbers count rising edges of ``clk``. An event "at edge n" is registered by that edge.
+
+Segment pipeline
+~~~~~~~~~~~~~~~~
+
+=====  =======================  =============================================================
+Stage  Name                     Work
+=====  =======================  =============================================================
+I0     skid                     two-entry skid buffer on ``in_*``; ``in_ready`` is registered
+I1     decode and admission     opcode and context decode; context window check; ``next`` read
+                                and incremented (back-to-back segments of one context forward it)
+I2     table address            read address to the context table, the parent table and all
+                                eight child banks (word = context); a CTX_WRITE writes here instead
+I3     table read               macro read (218 ps, 240 ps with the 10% derate); data registered
+I4     window check, packing    child windows against ``oldest``; valid children packed onto lanes;
+                                child sequence numbers taken from the bank word, from the flag, or
+                                forwarded from I5 and the write in flight
+I5     issue                    lane buffers loaded; child-bank writes; count-bank issue write queued
+=====  =======================  =============================================================
+
+Each lane has a two-entry output buffer, so ``laneN_ready`` only reaches the buffer and never the
+pipeline's stall logic in the same cycle. A half of a segment moves from I4 to I5 only when every lane it
+needs has a free entry, and I5 issues only while the target count bank's issue slot is free.
+
+The child banks are read at I2 and written at I5, so a segment of the same context that is up to three
+segments behind in the pipeline takes the child sequence numbers from the later stages.
+
+Configuration packets pass through the same pipeline. A packet enters I2 only when I2 to I5 are empty and
+the next packet enters I2 only after it has left I5. Configuration is rare, so the few cycles lost do not
+matter, and every configuration packet takes effect exactly between the segments before and after it in
+the stream. A table write therefore never races a lookup.
+
+Ack pipeline
+~~~~~~~~~~~~
+
+=====  =======================  =============================================================
+Stage  Name                     Work
+=====  =======================  =============================================================
+A0     port skid                two-entry skid buffer per ack port; ``ackN_ready`` is registered
+A1     crossbar                 bank ``(seq + ctx) mod 8`` and word ``{ctx, seq[3]}``; acks of one
+                                segment merged; one request per bank per cycle, ports in round robin
+A2     transport                request register at the bank (head of its two-entry queue)
+A3     bank read                read port address launched at the end of A2; data back 240 ps
+                                after the edge; forwarding from A4 and A5
+A4     modify                   match, clear, count; new word and completion registered
+A5     bank write               write port writes the new word
+=====  =======================  =============================================================
+
+An ack accepted at edge n has its count word written at edge n + 5, so the bound of 6 cycles is met with
+one cycle spare. No stage may be added to cover distance, so the floorplan keeps the crossbar between the
+ack pins and the count banks.
+
+The write port of a count bank belongs to the requests scheduled two cycles earlier. A request scheduled
+into A3 at edge e writes at edge e + 2. An issue write is a write-only request in the bank's single issue
+slot, scheduled by the same arbiter: it takes a pipeline slot but not the read port. The arbiter of each
+bank takes, in this order: a retire tag read for the read port, then the issue slot, then the head of the
+ack queue. A tag read and an issue write may share one slot. When the queue is empty a request goes from
+A2 straight into A3, so the queue adds no cycle.
+
+Forwarding: a read of a word at edge e sees the result of every request to that word scheduled before it.
+The words written at edges e + 1 (from A4) and e (from A5) are taken from the pipeline, because the bank
+itself returns an undefined word when a word is read in the cycle it is written. Ack requests whose match
+fails do not write.
+
+Retire pipeline
+~~~~~~~~~~~~~~~
+
+=====  =======================  =============================================================
+Stage  Name                     Work
+=====  =======================  =============================================================
+R0     done set                 completions from A4 set ``done``; an issue write with nothing to
+                                wait for sets ``done`` when it lands
+R1     pick                     one context with its oldest slot done; run length; tag in hand?
+R2     tag read                 only when the run's newest tag is not in hand (two cycles)
+R3     hold                     cumulative ack captured in the holding register; ``oldest`` moves
+                                and the run's slots are freed in this cycle
+R4     upstream                 ``up_*`` output register, shared with configuration read data
+=====  =======================  =============================================================
+
+Each count bank keeps its latest completion (context, sequence number, tag). The tag is in hand when the
+run's newest segment is that bank's latest completion.
+
+R1 picks only while the holding register is free. ``oldest`` moves, and the slots become reusable, in the
+cycle in which the run is captured in the holding register. Backpressure on ``up_*`` therefore never lets
+a new segment overwrite the count word of a tag that is still to be sent.
+
+Latency without contention, with ``up_ready`` high:
+
+* last child ack accepted at edge n, completion at n + 4, done at n + 5, pick at n + 6, hold at n + 7,
+  ``up_valid`` from n + 8 and the upstream ack accepted at edge n + 9. That is 9 cycles against the bound
+  of 10. A run that needs a tag read takes 2 cycles more.
+
+Upstream arbiter
+~~~~~~~~~~~~~~~~
+
+The ``up_*`` register takes either the retire holding register or the one-entry configuration response
+register. The configuration response wins, because at most one is outstanding and it is rare; a
+cumulative ack then waits one cycle. The order between a configuration read response and the cumulative
+ack of a segment that was sent before the read packet is free.
+
+Special cases
+-------------
+
+Contexts without children
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A segment of a context with no valid child sends nothing. Its issue write still goes to the count bank
+with ``remaining`` 0, and the segment is marked done when that write lands, so it retires in order with
+its tag from the write. A segment is never marked done before its issue write has landed, because retire
+may read the tag from the word.
+
+Disable, flush and the window timeout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Disable stops sending, not counting. A segment of a disabled (or never enabled) context is still admitted
+and numbered, needs a context-window slot like any other, sends nothing, and completes at issue with the
+aborted flag, so the engine gets a cumulative ack for it. Acks of segments that were issued before the
+disable still count, and those segments retire normally.
+
+FLUSH on a disabled context marks each of its armed (issued, landed and not retired) slots done and sets
+the aborted flag of those that were not done already. Before it acts, the flush waits in I5 until no issue
+write is left in any count bank's issue slot or pipeline, so every issued segment is armed. FLUSH on an
+enabled context is refused and counted as a configuration error. Late acks for flushed segments are
+handled as in `Late and stale acks`_.
+
+A context whose child never acks would otherwise hold the segment pipeline for ever, and the DISABLE and
+FLUSH packets that clear it would queue behind the stalled segment. The window timeout prevents this. It
+counts the cycles in which the segment at the head of the stall (in I4 on a child window, or in I1 on the
+context window) waits while its context's oldest segment is not done. When it reaches the TIMEOUT setting
+the block disables that context and flushes it as above, and the timeout counter increments. The waiting
+segment and every later segment of that context then complete as aborted without being sent, so the
+stream always drains. Waiting on the upstream channel (oldest segment done but not yet retired) does not
+count. TIMEOUT 0 turns the timeout off.
+
+Late and stale acks
+~~~~~~~~~~~~~~~~~~~
+
+Sequence numbers run on and are never restarted by the block, so a late ack always names a number that is
+no longer in flight, or a count word that holds another number. Three checks drop it:
+
+* at A4, the word's ``seq`` differs or the child bit is clear (error counted, no write);
+* at R0, a completion sets ``done`` only in a slot that is armed. The slot's armed bit is set when the
+  issue write lands and cleared at retire. A completion read before the next segment's issue write was
+  scheduled therefore never reaches that segment (error counted);
+* a completion of a flushed slot that is still waiting to retire finds ``done`` set and changes nothing.
+
+Sequence numbers after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset clears ``next`` and ``oldest`` of every context to 0, so old acks from before the reset could match
+new segments. ENABLE with its load bit set therefore loads ``next`` and ``oldest`` with the packet's first
+sequence number. After a reset the engine must pick first sequence numbers far enough from the old range
+that no outstanding ack can match (for example, 32768 away from any number that it used before). The load
+is refused, and counted as a configuration error, while the context has segments that have not retired.
+
+Configuration against traffic
+-----------------------------
+
+=================================================  =========================================================
+Requests that meet                                 Outcome
+=================================================  =========================================================
+CTX_WRITE and segments of the same context          segments before the packet use the old row, segments
+                                                    after it the new row; child sequence numbers restart at 0
+DISABLE and segments                                segments after the packet complete as aborted
+FLUSH and acks in flight                            acks that land before the flush count; the rest find the
+                                                    slot done or free and are dropped
+CTX_READ or STATUS_READ and segments                the read sees the state after every earlier packet
+ENABLE with load and segments in flight             refused, configuration error
+Configuration response and cumulative ack           response first; order against acks of earlier segments
+                                                    is free
+=================================================  =========================================================
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer with asynchronous clear.
+A registered distribution tree of two stages carries the synchronized reset to every other flop, which
+resets synchronously. While the tree output is low every flop is held in reset. Every valid and ready
+output is gated by the synchronizer's output, which clears at once when ``rst_n`` falls, and by a port
+enable flop that is set one cycle after the tree releases the logic. So:
+
+* no port accepts a transfer from the moment ``rst_n`` falls,
+* every valid and ready output is low at power-up, before the clock runs, while ``rst_n`` is low,
+* outputs stay low until the logic behind them has left reset. With ``rst_n`` rising between edges 0 and
+  1, ``in_ready`` and ``ackN_ready`` rise after edge 5 and the first transfer can happen at edge 6.
+
+The minimum reset length is 8 rising edges of ``clk`` with ``rst_n`` low. The tree reaches every flop by
+the third edge, so 8 leaves margin. A reset clears every flop: contexts are disabled, ``next`` and
+``oldest`` are 0, the done, aborted and armed bitmaps, child valid flags, queues, lane buffers and counters
+are clear. The SRAMs are not reset; their contents are unusable until configuration writes them and the
+flags and armed bits make stale words harmless.
+
+In ``test_mode`` the synchronizer is bypassed, so that scan controls the reset.
+
+Modes
+-----
+
+=========  ===========  =============================================================
+Mode       Clock        Use
+=========  ===========  =============================================================
+func       1.0 ns       normal operation, ``test_mode`` and ``scan_en`` low
+shift      10 ns        scan shift at 100 MHz, ``test_mode`` and ``scan_en`` high
+=========  ===========  =============================================================
+
+Every flop but the two synchronizer flops is a scan flop. They are stitched by placement into 16 chains
+balanced within one flop, from ``scan_in[i]`` to ``scan_out[i]``. The scan ports exist in the RTL with
+``scan_out`` tied low; the chains are stitched after the first global placement. Clock gates take
+``scan_en`` as their test enable, so every register is clocked during shift.
+
+Clocking
+--------
+
+There is one clock, ``clk``. Clock gates are ASAP7 integrated clock gates behind the ``clock_gate``
+wrapper. They gate every macro clock pin by that pin's access (the macros' Liberty charges every clock
+edge, so 34 free-running macro clock pins would draw about 91 mW), the pipeline stage registers, the
+per-context state groups, the done bitmaps and the lane buffers.
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup is closed at SS (0.63 V, 100 C)
+and hold at SS and FF, with 5% OCV on cells and nets. The macro Liberty views are typical only (0.7 V,
+25 C), so the constraints derate the macros by 10% and every macro timing or power figure is an
+estimate. Every macro input needs 50 ps of hold at every corner.
+
+Port budgets
+~~~~~~~~~~~~
+
+==============  ======  ===========  ======================================================
+Interface       Edge    Delay        Reason
+==============  ======  ===========  ======================================================
+``in_*``        west    400 ps       collective engine beside the block; ``in_ready`` too
+``up_*``        west    400 ps       same engine; ``up_ready`` too
+``laneN_*``     east    550 ps       transmit scheduler across the die; ``laneN_ready`` too
+``ackN_*``      south   500 ps       receive pipelines; ``ackN_ready`` too
+``scan_*``      north   shift only   ``scan_in`` and ``scan_out`` at 2 ns in the 10 ns shift clock
+==============  ======  ===========  ======================================================
+
+The statement gives one delay per interface, and we apply it to the handshake signal running the other way
+as well, because that wire crosses the same distance. Every input is registered in its first stage and
+every output comes from a register, so each port path has the clock period less its budget: 600 ps for the
+west edge, 450 ps for the lanes and 500 ps for the acks. Ports are driven by ``BUFx4_ASAP7_75t_L``; the west
+and south ports and ``scan_out`` carry 5 fF and the lanes 10 fF.
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+============================  ========  ========  =====================================================
+Path                          Bound     Planned   Stages
+============================  ========  ========  =====================================================
+ack to count written          6         5         A0 to A5
+last ack to upstream ack      10        9         A0 to A4, R0, R1, R3, R4 (R2 only for a tag read)
+============================  ========  ========  =====================================================
+
+Memories
+--------
+
+==================  =======================  =====  ==============  =========================
+Group               Macro                    Count  Ports           Used by
+==================  =======================  =====  ==============  =========================
+Context table       ``fakeram7_64x256``      1      single port     lookup, configuration
+Parent table        ``fakeram7_64x28``       1      single port     lookup, configuration
+Child banks         ``fakeregfile_64x64``    8      1R1W, mask on   lookup read, issue write
+Count banks         ``fakeregfile_128x64``   8      1R1W, mask on   acks, issue, retire
+==================  =======================  =====  ==============  =========================
+
+At INFLIGHT = 8 the count banks become ``fakeregfile_64x64``. Every macro sits behind a wrapper in ``rtl/``
+that also holds the clock gates of its clock pins. The simulation models are the project's own, in
+``tb/models/``. A read returns the word at the read edge. A read of a word that is written at the same edge
+returns X, so any reliance on read-during-write shows in simulation. Each model records its writes for
+the testbench, which measures "count written" from the count-bank models and never from inside the design.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.3 to 1, wide side east to west, sized for 56% starting utilization
+(standard-cell area after synthesis plus macro area, over the core area). With ``A_cells`` from synthesis
+and 5,764 um2 of macros, the core area is ``(A_cells + 5764) / 0.56``, width ``sqrt(1.3 * area)`` and
+height ``width / 1.3``. The figures of the current synthesis are in ``runs/``.
+
+Macros keep orientations R0, MY, MX or R180, because their pins sit on M4 along the west edge of each
+master, which is its long edge for all but the parent table. The data flow sets the first placement:
+
+* the eight child banks in a row along the north edge, in back-to-back pairs whose pin edges face
+  channels at least 12 um wide;
+* the context table on the east side below that row, mirrored so its pins face east, with the parent table
+  below it; the lookup, packing and lane buffers in a strip of about 12 um along the east edge;
+* the eight count banks in a row in the south, in back-to-back pairs, lifted off the south edge by a strip
+  that holds the ack port registers and the crossbar's first stage; each bank's read-modify-write logic
+  is guided to its pin edge;
+* ingress, configuration, per-context state, the done bitmaps and retire in the west half of the middle
+  band, next to the ``in_*`` and ``up_*`` pins.
+
+Pins on the east and west edges use M4 and M6, and on the north and south edges M5 and M7. Each interface's
+pins are grouped in bit order along the part of the edge that faces its logic. Every macro has a halo,
+and no blockage stands in front of a pin edge. Signals route on M1 to M7. The power grid has M1 and M2
+rails, M5 and M6 straps, sparse M7 straps that join M6 to M8, and M8 and M9 straps that carry power only.
+The block's supply pins are its M9 straps. Static IR drop must stay within 2% of the supply on each rail,
+with 2 mW added for each single-port macro and 3 mW for each 1R1W macro.
