@@ -144,7 +144,7 @@ Several acks to one bank in one cycle                  served one per cycle; por
 Ack, issue write and retire tag read on one bank        tag read first on the read port; issue write before queued
                                                        acks; an ack never sees a word older than an earlier
                                                        request's write
-Completion of a slot that is not armed                 dropped, one error
+Completion of a slot that is not armed or done        dropped, one error for each child bit
 Configuration packet and segments                      takes effect between the segments before and after it
 Configuration response and cumulative ack              response first; order against earlier segments free
 Window full and ``up_ready`` low                       the segment waits; the timeout does not count

@@ -20,11 +20,13 @@ Name           Value    Meaning
 ``CHILDREN``   8        child slots per context (entries of a context table row)
 ``LANES``      4        output lanes
 ``BANKS``      8        count banks
-``INFLIGHT``   16       in-flight segments per context (8 is the only other legal value)
+``INFLIGHT``   8        in-flight segments per context (16 is the only other legal value)
 =============  =======  ===============================================================
 
-INFLIGHT sets the count-bank depth (``CONTEXTS * INFLIGHT / BANKS`` words, so 128 at 16 and 64 at 8),
-the done bitmaps and the largest child window. All sizes below are given for INFLIGHT = 16.
+INFLIGHT sets the count-bank depth (``CONTEXTS * INFLIGHT / BANKS`` words, so 64 at 8 and 128 at 16),
+the done bitmaps and the largest child window. The plan set 16 and allowed 8 after the first synthesis,
+keeping the value whose cell count lies nearer 50,000. The first synthesis gave 62,201 cells at 16 and
+49,484 at 8 (``runs/``), so INFLIGHT is 8 and all sizes below are given for 8.
 
 Normal operation
 ----------------
@@ -45,11 +47,11 @@ A child entry contains a valid bit, the child's window and its route:
 Bits       Field       Meaning
 =========  ==========  ===========================================================
 [31]       valid       the child slot is in use
-[30:27]    window_m1   child window W minus one, so W runs from 1 to 16
+[30:27]    window_m1   child window W minus one; W runs from 1 to INFLIGHT
 [26:0]     route       opaque to the block, copied to the lane descriptor
 =========  ==========  ===========================================================
 
-With INFLIGHT = 8 a window above 8 acts as 8.
+A window above INFLIGHT acts as INFLIGHT.
 
 A row is written whole, because the context table has no bit mask. Software first loads a 256-bit staging
 register with four STAGE packets (64 bits each) and then sends CTX_WRITE, which writes the staging register
@@ -65,8 +67,11 @@ Segments
 ~~~~~~~~
 
 A segment descriptor names a context, a 32-bit upstream tag and a 32-bit payload. The block gives it the
-context's next 16-bit sequence number ``s``. The segment occupies slot ``s mod 16`` of the context until it
-retires, and its count entry lives in count bank ``(s + ctx) mod 8`` at word ``{ctx, s[3]}``.
+context's next 16-bit sequence number ``s``. The segment occupies slot ``s mod 8`` of the context until it
+retires, and its count entry lives in count bank ``(s + ctx) mod 8`` at word ``ctx``. (At INFLIGHT = 16 the
+slot is ``s mod 16`` and the word ``{ctx, s[3]}``.) Each bank therefore holds exactly one slot of every context,
+and consecutive segments of one context, as well as contexts that the engine interleaves at the same sequence
+number, spread over all eight banks.
 
 The block sends one lane descriptor to every child whose entry is valid. Children are packed onto the
 lanes in slot order: with ``n`` valid children, the first four go out together on lanes 0 to ``min(n,4)-1``
@@ -86,7 +91,7 @@ Windows
 Two windows bound a context's segments in flight. ``oldest`` is the sequence number of the context's
 oldest segment that has not retired, and ``next`` the number that the next admitted segment gets.
 
-* The context window is 16: a segment is admitted only while ``next - oldest < 16`` (modulo ``2**16``).
+* The context window is INFLIGHT: a segment is admitted only while ``next - oldest < 8`` (modulo ``2**16``).
   Otherwise it waits in I1.
 * A child window W applies to each valid child: segment ``s`` is issued only while ``s - oldest < W`` for
   every valid child. Otherwise the segment waits in I4.
@@ -160,8 +165,12 @@ I5     issue                    lane buffers loaded; child-bank writes; count-ba
 =====  =======================  =============================================================
 
 Each lane has a two-entry output buffer, so ``laneN_ready`` only reaches the buffer and never the
-pipeline's stall logic in the same cycle. A half of a segment moves from I4 to I5 only when every lane it
-needs has a free entry, and I5 issues only while the target count bank's issue slot is free.
+pipeline's stall logic in the same cycle. A half of a segment leaves I5, loading the lane buffers, only
+when every lane it needs has a free entry. The child-bank writes and the count-bank issue write go with the
+first half, and the second half keeps the child sequence numbers of the first. I5 also waits while the
+target count bank's issue slot is taken. The slot always drains in the cycle after it fills, because the
+issue write outranks queued acks and can share a slot with a tag read, so in practice I5 never waits on
+it.
 
 The child banks are read at I2 and written at I5, so a segment of the same context that is up to three
 segments behind in the pipeline takes the child sequence numbers from the later stages.
@@ -197,6 +206,10 @@ slot, scheduled by the same arbiter: it takes a pipeline slot but not the read p
 bank takes, in this order: a retire tag read for the read port, then the issue slot, then the head of the
 ack queue. A tag read and an issue write may share one slot. When the queue is empty a request goes from
 A2 straight into A3, so the queue adds no cycle.
+
+Every count word has a written flag in flops, set by its first issue write and cleared by reset. An ack
+to a word that has not been written since reset is a mismatch, so the undefined contents of a fresh SRAM
+never reach a count.
 
 Forwarding: a read of a word at edge e sees the result of every request to that word scheduled before it.
 The words written at edges e + 1 (from A4) and e (from A5) are taken from the pipeline, because the bank
@@ -268,7 +281,11 @@ A context whose child never acks would otherwise hold the segment pipeline for e
 FLUSH packets that clear it would queue behind the stalled segment. The window timeout prevents this. It
 counts the cycles in which the segment at the head of the stall (in I4 on a child window, or in I1 on the
 context window) waits while its context's oldest segment is not done. When it reaches the TIMEOUT setting
-the block disables that context and flushes it as above, and the timeout counter increments. The waiting
+the block disables that context and flushes it as above, and the timeout counter increments. The count
+starts again from zero whenever the waiting segment moves or another segment becomes the head of the stall,
+it pauses while the context's oldest segment is done, and it does not run while a timeout flush is pending
+or, for a wait in I1, while a configuration packet is in I2 to I5. A segment whose first half has already
+left I4 finishes normally. The waiting
 segment and every later segment of that context then complete as aborted without being sent, so the
 stream always drains. Waiting on the upstream channel (oldest segment done but not yet retired) does not
 count. TIMEOUT 0 turns the timeout off.
@@ -282,8 +299,13 @@ no longer in flight, or a count word that holds another number. Three checks dro
 * at A4, the word's ``seq`` differs or the child bit is clear (error counted, no write);
 * at R0, a completion sets ``done`` only in a slot that is armed. The slot's armed bit is set when the
   issue write lands and cleared at retire. A completion read before the next segment's issue write was
-  scheduled therefore never reaches that segment (error counted);
+  scheduled therefore never reaches that segment;
 * a completion of a flushed slot that is still waiting to retire finds ``done`` set and changes nothing.
+
+Every dropped ack counts in the ack error counter, one for each of its child bits that was dropped. So an
+ack that matched its word at A4 but whose completion R0 drops (slot not armed, or already done after a
+flush) also counts. A completion that lands at the same edge as a flush of its context is taken by the
+flush, so the segment retires as aborted and the ack is not an error.
 
 Sequence numbers after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,8 +349,8 @@ enable flop that is set one cycle after the tree releases the logic. So:
 
 The minimum reset length is 8 rising edges of ``clk`` with ``rst_n`` low. The tree reaches every flop by
 the third edge, so 8 leaves margin. A reset clears every flop: contexts are disabled, ``next`` and
-``oldest`` are 0, the done, aborted and armed bitmaps, child valid flags, queues, lane buffers and counters
-are clear. The SRAMs are not reset; their contents are unusable until configuration writes them and the
+``oldest`` are 0, the done, aborted and armed bitmaps, child valid flags, count-word written flags, queues,
+lane buffers and counters are clear. The SRAMs are not reset; their contents are unusable until configuration writes them and the
 flags and armed bits make stale words harmless.
 
 In ``test_mode`` the synchronizer is bypassed, so that scan controls the reset.
@@ -399,10 +421,11 @@ Group               Macro                    Count  Ports           Used by
 Context table       ``fakeram7_64x256``      1      single port     lookup, configuration
 Parent table        ``fakeram7_64x28``       1      single port     lookup, configuration
 Child banks         ``fakeregfile_64x64``    8      1R1W, mask on   lookup read, issue write
-Count banks         ``fakeregfile_128x64``   8      1R1W, mask on   acks, issue, retire
+Count banks         ``fakeregfile_64x64``    8      1R1W, mask on   acks, issue, retire
 ==================  =======================  =====  ==============  =========================
 
-At INFLIGHT = 8 the count banks become ``fakeregfile_64x64``. Every macro sits behind a wrapper in ``rtl/``
+At INFLIGHT = 16 the count banks would be ``fakeregfile_128x64``. The macro area is 5,385 um2 at
+INFLIGHT = 8 (5,764 um2 at 16). Every macro sits behind a wrapper in ``rtl/``
 that also holds the clock gates of its clock pins. The simulation models are the project's own, in
 ``tb/models/``. A read returns the word at the read edge. A read of a word that is written at the same edge
 returns X, so any reliance on read-during-write shows in simulation. Each model records its writes for
@@ -413,7 +436,7 @@ Floorplan
 
 The outline is a rectangle of about 1.3 to 1, wide side east to west, sized for 56% starting utilization
 (standard-cell area after synthesis plus macro area, over the core area). With ``A_cells`` from synthesis
-and 5,764 um2 of macros, the core area is ``(A_cells + 5764) / 0.56``, width ``sqrt(1.3 * area)`` and
+and 5,385 um2 of macros, the core area is ``(A_cells + 5385) / 0.56``, width ``sqrt(1.3 * area)`` and
 height ``width / 1.3``. The figures of the current synthesis are in ``runs/``.
 
 Macros keep orientations R0, MY, MX or R180, because their pins sit on M4 along the west edge of each

@@ -10,7 +10,8 @@ module clock_gate (
     .CLK(clk),
     .ENA(enable),
     .SE(test_enable),
-    .GCLK(gated_clk)
+    .GCLK(gated_clk),
+    .IQ()
   );
 
 endmodule
