@@ -139,7 +139,11 @@ completion buffer retires finished instructions ("Evaluation of the PowerPC 620 
 "The PowerPC 620 Microprocessor", complete stage).
 
 The tag of the newest segment comes with its completion when the run ends on the segment that has just
-completed. Otherwise retire reads the tag from the count bank.
+completed. Otherwise retire reads the tag from the count bank. When the newest tag of the run is not in
+hand but the oldest segment's is, the run is cut to that one segment, so a segment that completes after
+its younger neighbours never waits for a tag read. (Example: segments 1 and 2 complete, their banks then
+complete segments of other contexts, and the last ack of segment 0 arrives. Segment 0 retires alone with
+its own tag and segments 1 and 2 follow with a tag read.)
 
 Pipelines
 ---------
@@ -242,7 +246,8 @@ Latency without contention, with ``up_ready`` high:
 
 * last child ack accepted at edge n, completion at n + 4, done at n + 5, pick at n + 6, hold at n + 7,
   ``up_valid`` from n + 8 and the upstream ack accepted at edge n + 9. That is 9 cycles against the bound
-  of 10. A run that needs a tag read takes 2 cycles more.
+  of 10. A run that needs a tag read takes 2 cycles more, and only happens for segments whose older
+  segments had not retired when their last ack arrived, to which the bound does not apply.
 
 Upstream arbiter
 ~~~~~~~~~~~~~~~~
@@ -302,10 +307,13 @@ no longer in flight, or a count word that holds another number. Three checks dro
   scheduled therefore never reaches that segment;
 * a completion of a flushed slot that is still waiting to retire finds ``done`` set and changes nothing.
 
-Every dropped ack counts in the ack error counter, one for each of its child bits that was dropped. So an
-ack that matched its word at A4 but whose completion R0 drops (slot not armed, or already done after a
-flush) also counts. A completion that lands at the same edge as a flush of its context is taken by the
-flush, so the segment retires as aborted and the ack is not an error.
+The ack error counter counts one for each child bit of an ack that does not lower the count of a live
+segment. That covers a mismatched word, a bit that is already clear, a bit repeated in the cycle, and every
+ack to a segment that is no longer live because it was flushed or has retired: an ack that matched its word
+at A4 counts when R0 finds its slot not armed or already done, whether or not it completed the word. Such
+an ack may still update the stale word, which nothing reads again before the next issue write. So four
+late acks to a flushed segment count four errors. A completion that lands at the same edge as a flush of
+its context is taken by the flush, so the segment retires as aborted and the ack is not an error.
 
 Sequence numbers after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

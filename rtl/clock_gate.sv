@@ -10,8 +10,7 @@ module clock_gate (
     .CLK(clk),
     .ENA(enable),
     .SE(test_enable),
-    .GCLK(gated_clk),
-    .IQ()
+    .GCLK(gated_clk)
   );
 
 endmodule
