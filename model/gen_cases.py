@@ -119,6 +119,14 @@ def scenario():
     phase += acks(2, 1, [4, 6])
     phases.append(phase)
 
+    # out-of-order completion: seq 1 of context 8 completes, its bank then
+    # completes context 9's segment, and seq 0 completes last
+    phases.append(configure(8, tree(8, [3], 16), 0x0888888) + configure(9, tree(9, [5], 16), 0x0999999)
+                  + segments(8, 0, 2) + segments(9, 0, 1))
+    phases.append(acks(8, 1, [3]))
+    phases.append(acks(9, 0, [5]))
+    phases.append(acks(8, 0, [3]))
+
     # final state
     phase = []
     for ctx in (1, 2, 3, 4, 5, 6):

@@ -148,18 +148,22 @@ class RteModel:
         if state is None or state["seq"] != seq or not (state["outstanding"] >> child) & 1:
             self.ack_errors += 1
         else:
+            # a match on the word of a flushed or retired segment still
+            # updates the stale word, and counts as an error
             state["outstanding"] &= ~(1 << child)
             state["remaining"] -= 1
-            if state["outstanding"] == 0:
-                self.complete(ctx, seq)
+            slot = self.live_slot(ctx, seq)
+            if slot is None:
+                self.ack_errors += 1
+            elif state["outstanding"] == 0:
+                slot.done = True
         self.settle()
 
-    def complete(self, ctx, seq):
+    def live_slot(self, ctx, seq):
         slot = self.contexts[ctx].slots.get(seq % self.inflight)
-        if slot is None or not slot.armed or slot.seq != seq:
-            self.ack_errors += 1
-        elif not slot.done:
-            slot.done = True
+        if slot is None or not slot.armed or slot.seq != seq or slot.done:
+            return None
+        return slot
 
     # in-order ingress, then retire, until nothing moves
     def settle(self):

@@ -88,12 +88,41 @@ def test_flush_and_late_acks():
     model.ingress(m.packet(m.OP_DISABLE, 1))
     model.ingress(m.packet(m.OP_FLUSH, 1))
     assert retired(model) == [(1, 0, 1)]
-    # matches the stale word without completing it: no error
+    # matches the stale word without completing it: one error
     model.ack(m.ack_word(1, 0, 1))
-    assert model.ack_errors == 0
+    assert model.ack_errors == 1
     # completes the word of a slot that has retired: one error
     model.ack(m.ack_word(1, 0, 2))
-    assert model.ack_errors == 1
+    assert model.ack_errors == 2
+    # the bit is clear now: one error
+    model.ack(m.ack_word(1, 0, 2))
+    assert model.ack_errors == 3
+
+
+def test_four_late_acks_of_a_flushed_segment():
+    model = configured([0, 1, 2, 3])
+    model.ingress(m.segment_packet(1, 0x40000001, 1))
+    model.ingress(m.segment_packet(1, 0x40000002, 2))
+    model.ingress(m.packet(m.OP_DISABLE, 1))
+    model.ingress(m.packet(m.OP_FLUSH, 1))
+    assert retired(model) == [(1, 0, 1), (1, 1, 1)]
+    for child in range(4):
+        model.ack(m.ack_word(1, 1, child))
+    assert model.ack_errors == 4
+
+
+def test_out_of_order_completion_keeps_every_tag():
+    # Whether the block retires seq 0 alone or with seq 1, each record carries
+    # its own segment's tag, so a cut run is checked against seq 0's tag.
+    model = configured([0])
+    model.ingress(m.segment_packet(1, 0x40000010, 1))
+    model.ingress(m.segment_packet(1, 0x40000011, 2))
+    model.ack(m.ack_word(1, 1, 0))
+    assert retired(model) == []
+    model.ack(m.ack_word(1, 0, 0))
+    assert retired(model) == [(1, 0, 0), (1, 1, 0)]
+    assert [m.field_of(w, 31, 0) for w in model.retired] == [0x40000010, 0x40000011]
+    assert model.ack_errors == 0
 
 
 def test_enable_load_refused_while_in_flight():

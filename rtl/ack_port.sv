@@ -30,7 +30,8 @@ module ack_port import rte_pkg::*; (
   logic               clk1;
   logic               unused_ack_bits;
 
-  assign incoming = ack_data[ACK_CTX_HI:ACK_CHILD_LO];
+  assign incoming = {ack_data[ACK_CTX_HI:ACK_CTX_LO], ack_data[ACK_SEQ_HI:ACK_SEQ_LO],
+                     ack_data[ACK_CHILD_HI:ACK_CHILD_LO]};
   assign unused_ack_bits = ^ack_data[ACK_CHILD_LO-1:0];
 
   assign push = ack_valid & ack_ready;
@@ -90,6 +91,6 @@ module ack_port import rte_pkg::*; (
   assign head_seq = entry0[ENTRY_W-CTX_W-1 -: SEQ_W];
   assign head_child = entry0[2:0];
 
-  skid_never_overflows: assert property (@(posedge clk) disable iff (rst) !(push && count == 2'd2));
+  skid_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == 2'd2));
 
 endmodule

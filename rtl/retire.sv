@@ -2,6 +2,7 @@
 // (R0). Each cycle R1 picks, in round robin, one context whose oldest slot is done and takes the run of
 // up to four done slots with one aborted flag. The newest segment's tag comes from the latest completion
 // of its bank when that completion is the newest segment, and otherwise from a tag read of the bank (R2).
+// When only the oldest segment's tag is in hand, the run is cut to that segment and needs no tag read.
 // The run is captured in the holding register (R3), and in that same cycle oldest moves past the run and
 // its slots are freed.
 module retire import rte_pkg::*; #(
@@ -72,8 +73,10 @@ module retire import rte_pkg::*; #(
   logic [1:0]          r1_run_m1;
   logic                r1_aborted;
   logic [1:0]          r1_phase;
+  logic                r1_cut;
   logic [TAG_W-1:0]    r1_tag;
   logic                capture;
+  logic                cut;
   logic [INFLIGHT-1:0] run_mask;
   logic [SEQ_W-1:0]    newest;
   logic [SEQ_W-1:0]    oldest_after;
@@ -274,17 +277,40 @@ module retire import rte_pkg::*; #(
   end
 
   // R1 tag in hand, R2 tag read, R3 capture
+  logic [SEQ_W-1:0] run_end;
   logic [2:0]       newest_bank;
+  logic             newest_in_hand;
+  logic [BANKS-1:0] oldest_match;
+  logic             oldest_in_hand;
+  logic [TAG_W-1:0] oldest_tag;
+  logic             cut_now;
   logic             in_hand;
   logic             tag_ok;
   logic [TAG_W-1:0] tag_now;
   logic [TAG_W-1:0] tag_read;
 
-  assign newest = r1_oldest + SEQ_W'(r1_run_m1);
-  assign oldest_after = newest + SEQ_W'(1);
-  assign newest_bank = newest[2:0] + r1_ctx[2:0];
-  assign in_hand = latest_valid[newest_bank] & (latest_ctx[newest_bank] == r1_ctx)
-                   & (latest_seq[newest_bank] == newest);
+  assign run_end = r1_oldest + SEQ_W'(r1_run_m1);
+  assign newest_bank = run_end[2:0] + r1_ctx[2:0];
+  assign newest_in_hand = latest_valid[newest_bank] & (latest_ctx[newest_bank] == r1_ctx)
+                          & (latest_seq[newest_bank] == run_end);
+
+  // The oldest segment can only be the latest completion of its own bank, so every bank is compared
+  // and no bank select is needed. This runs beside the newest compare, not after it.
+  always_comb begin
+    oldest_tag = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      oldest_match[b] = latest_valid[b] & (latest_ctx[b] == r1_ctx) & (latest_seq[b] == r1_oldest);
+      oldest_tag = oldest_tag | (oldest_match[b] ? latest_tag[b] : '0);
+    end
+  end
+  assign oldest_in_hand = |oldest_match;
+
+  // run cut to its oldest segment
+  assign cut_now = (r1_phase == CHECK) & ~newest_in_hand & oldest_in_hand;
+  assign cut = cut_now | r1_cut;
+  assign in_hand = newest_in_hand | oldest_in_hand;
+  assign newest = cut ? r1_oldest : run_end;
+  assign oldest_after = cut ? (r1_oldest + SEQ_W'(1)) : (run_end + SEQ_W'(1));
 
   always_comb begin
     tag_read = '0;
@@ -295,7 +321,7 @@ module retire import rte_pkg::*; #(
 
   always_comb begin
     case (r1_phase)
-      CHECK: tag_now = latest_tag[newest_bank];
+      CHECK: tag_now = newest_in_hand ? latest_tag[newest_bank] : oldest_tag;
       DATA: tag_now = tag_read;
       default: tag_now = r1_tag;
     endcase
@@ -310,14 +336,16 @@ module retire import rte_pkg::*; #(
     tag_request = '0;
     tag_request[newest_bank] = r1_valid & (r1_phase == CHECK) & ~in_hand;
   end
-  assign tag_word = word_of(r1_ctx, newest[SLOT_W-1:0]);
+  assign tag_word = word_of(r1_ctx, run_end[SLOT_W-1:0]);
 
   // slots of the run, from oldest
   always_comb begin
     logic [2*INFLIGHT-1:0] span;
+    logic [INFLIGHT-1:0]   first;
     span = {{(2*INFLIGHT-4){1'b0}}, (r1_run_m1 == 2'd3), (r1_run_m1 >= 2'd2), (r1_run_m1 != 2'd0), 1'b1};
     span = span << r1_oldest[SLOT_W-1:0];
-    run_mask = span[INFLIGHT-1:0] | span[2*INFLIGHT-1:INFLIGHT];
+    first = INFLIGHT'(1) << r1_oldest[SLOT_W-1:0];
+    run_mask = cut ? first : (span[INFLIGHT-1:0] | span[2*INFLIGHT-1:INFLIGHT]);
   end
 
   logic pick_clk;
@@ -327,13 +355,18 @@ module retire import rte_pkg::*; #(
     if (rst) begin
       r1_valid <= 1'b0;
       r1_phase <= CHECK;
+      r1_cut <= 1'b0;
     end else if (pick) begin
       r1_valid <= 1'b1;
       r1_phase <= CHECK;
+      r1_cut <= 1'b0;
     end else if (capture) begin
       r1_valid <= 1'b0;
       r1_phase <= CHECK;
+      r1_cut <= 1'b0;
     end else if (r1_valid) begin
+      // a cut run waits in READY with the oldest tag
+      r1_cut <= cut;
       case (r1_phase)
         CHECK: r1_phase <= in_hand ? READY : REQUEST;
         REQUEST: r1_phase <= DATA;
@@ -403,13 +436,16 @@ module retire import rte_pkg::*; #(
     if (rst) begin
       hold_data <= '0;
     end else begin
-      hold_data <= {UP_CUMULATIVE, r1_aborted, r1_run_m1, r1_ctx, newest, 5'b0, tag_now};
+      hold_data <= {UP_CUMULATIVE, r1_aborted, cut ? 2'd0 : r1_run_m1, r1_ctx, newest, 5'b0, tag_now};
     end
   end
 
-  tag_read_returns: assert property (@(posedge clk) disable iff (rst)
+  // assertions stay quiet while the reset tree output is still unknown
+  tag_read_returns: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(r1_valid && r1_phase == DATA && !tag_valid[newest_bank]));
-  hold_taken_only_when_valid: assert property (@(posedge clk) disable iff (rst)
+  hold_taken_only_when_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(hold_taken && !hold_valid));
+  cut_run_never_reads: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(r1_cut && (r1_phase == REQUEST || r1_phase == DATA)));
 
 endmodule

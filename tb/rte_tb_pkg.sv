@@ -135,6 +135,7 @@ package rte_tb_pkg;
     bit flushed;
     longint flush_edge;
     longint last_ack_edge;
+    longint counted_edge[CHILDREN];
     longint admit_edge;
     int write_epoch;
     int enable_epoch;
@@ -198,6 +199,8 @@ package rte_tb_pkg;
     int write_epoch[CONTEXTS];
     int enable_epoch[CONTEXTS];
     longint last_retire_edge[CONTEXTS];
+    int last_run_length[CONTEXTS];
+    int runs_seen[CONTEXTS];
     logic [31:0] staging[CHILDREN];
     logic [15:0] timeout_setting;
     int config_errors;
@@ -234,6 +237,8 @@ package rte_tb_pkg;
     int last_ack_to_up_max;
     int ack_to_count_bound;
     int last_ack_to_up_bound;
+    int up_measured;
+    int last_up_cycles;
     bit [7:0] banks_count_measured;
     bit [7:0] banks_up_measured;
     int retired_segments;
@@ -247,6 +252,8 @@ package rte_tb_pkg;
       measure_latency = 0;
       ack_to_count_bound = 6;
       last_ack_to_up_bound = 10;
+      up_measured = 0;
+      last_up_cycles = 0;
       foreach (shadow[b, w]) shadow[b][w].valid = 1'b0;
       clear();
     endfunction
@@ -273,6 +280,8 @@ package rte_tb_pkg;
         write_epoch[c] = 0;
         enable_epoch[c] = 0;
         last_retire_edge[c] = -1000;
+        last_run_length[c] = 0;
+        runs_seen[c] = 0;
       end
       for (int k = 0; k < CHILDREN; k++) staging[k] = '0;
       timeout_setting = TIMEOUT_RESET;
@@ -444,6 +453,7 @@ package rte_tb_pkg;
       seg.flushed = 1'b0;
       seg.flush_edge = 0;
       seg.last_ack_edge = -1;
+      for (int k = 0; k < CHILDREN; k++) seg.counted_edge[k] = -1;
       seg.admit_edge = stamp;
       seg.write_epoch = write_epoch[ctx];
       seg.enable_epoch = enable_epoch[ctx];
@@ -551,6 +561,8 @@ package rte_tb_pkg;
             && !(segments[key].completed && segments[key].completed_edge < timeout_edge)) begin
           segments[key].flushed = 1'b1;
           segments[key].flush_edge = timeout_edge;
+          for (int k = 0; k < CHILDREN; k++)
+            if (segments[key].counted_edge[k] >= timeout_edge) errors_ambiguous++;
         end
       end
       foreach (unissued[i]) begin
@@ -756,19 +768,26 @@ package rte_tb_pkg;
         if (pending[found].kind == ACK_MATCH) count_latency(stamp, pending[found], bank);
         if (pending[found].stamp > last_edge) last_edge = pending[found].stamp;
         pending.delete(found);
-      end
-      if (data[CW_OUTSTANDING_HI:CW_OUTSTANDING_LO] == 8'd0) begin
-        if (segments.exists(key) && segments[key].issue_written) begin
-          if (!segments[key].completed) begin
-            segments[key].completed = 1'b1;
-            segments[key].completed_edge = stamp;
-            segments[key].last_ack_edge = last_edge;
-          end
-          if (segments[key].flushed) errors_ambiguous++;
-        end else begin
-          // completion for a slot that has retired or was cleared by a reset
+
+        // A matched bit is still an error unless it lowers the count of a
+        // live segment. A flushed segment is live only until the flush acts,
+        // which the testbench cannot see, so a bit written from the FLUSH
+        // packet's edge on may or may not count.
+        if (!segments.exists(key)) begin
           add_error(stamp);
-          if ($test$plusargs("debug_board")) note($sformatf("late completion ctx %0d seq %0d", ctx, seq));
+          if ($test$plusargs("debug_board")) note($sformatf("late ack ctx %0d seq %0d child %0d", ctx, seq, child));
+        end else begin
+          segments[key].counted_edge[child] = stamp;
+          if (segments[key].flushed && stamp >= segments[key].flush_edge) errors_ambiguous++;
+        end
+      end
+      // Nested tests, because a simulator may index the array before it
+      // checks that the key exists, which adds an empty segment.
+      if (data[CW_OUTSTANDING_HI:CW_OUTSTANDING_LO] == 8'd0 && segments.exists(key)) begin
+        if (segments[key].issue_written && !segments[key].completed) begin
+          segments[key].completed = 1'b1;
+          segments[key].completed_edge = stamp;
+          segments[key].last_ack_edge = last_edge;
         end
       end
     endfunction
@@ -841,7 +860,11 @@ package rte_tb_pkg;
           fail($sformatf("ctx %0d seq %0d retires with aborted %0d: completed %0d at %0d, flushed %0d at %0d, must abort %0d, acks %b of %b",
                          ctx, seg.seq, aborted, seg.completed, seg.completed_edge, seg.flushed, seg.flush_edge,
                          seg.must_abort, seg.acked, seg.sent));
-        if (i == 0 && !aborted && seg.last_ack_edge >= 0 && last_retire_edge[ctx] < seg.last_ack_edge)
+        // The bound holds for a segment whose older segments had all
+        // retired when its last ack was accepted. A run is captured in the
+        // holding register two edges before its upstream transfer at the
+        // earliest, so that edge is taken as the older run's retire.
+        if (i == 0 && !aborted && seg.last_ack_edge >= 0 && last_retire_edge[ctx] - 2 <= seg.last_ack_edge)
           up_latency(stamp, seg);
         retired_segments++;
         if (aborted) aborted_segments++;
@@ -852,12 +875,16 @@ package rte_tb_pkg;
       for (int i = 0; i < length; i++) segments.delete(segment_key(ctx, first + 16'(i)));
       retired[ctx] = newest + 16'd1;
       last_retire_edge[ctx] = stamp;
+      last_run_length[ctx] = length;
+      runs_seen[ctx]++;
     endfunction
 
     function void up_latency(longint stamp, segment_t seg);
       int cycles;
       if (!measure_latency) return;
       cycles = int'(stamp - seg.last_ack_edge);
+      up_measured++;
+      last_up_cycles = cycles;
       if (cycles > last_ack_to_up_max) last_ack_to_up_max = cycles;
       banks_up_measured[bank_of(seg.ctx, seg.seq)] = 1'b1;
       if (cycles > last_ack_to_up_bound)

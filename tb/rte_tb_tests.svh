@@ -474,9 +474,8 @@
       for (int i = 0; i < 6; i++) send_ack(i % 4, 50, first + 16'(i), 1, edge_count + 2 + i);
       drain();
 
-      // late acks that match a flushed word but do not complete it count no
-      // error; only the one that completes the word meets a slot that is no
-      // longer armed
+      // every late ack that matches a flushed word is an error, whether or
+      // not it completes the word
       configure_tree(52, 4, 16, 0);
       set_children(52, CHILD_SILENT);
       drain();
@@ -491,7 +490,7 @@
       drain();
       send(read_packet(OP_STATUS_READ, 0, 2));
       drain();
-      expect_value("errors from four late acks of a flushed segment", board.errors_certain - errors_start, 1);
+      expect_value("errors from four late acks of a flushed segment", board.errors_certain - errors_start, 4);
 
       // re-enable; the late acks again while new segments reuse the slots
       child_mode[50][1] = CHILD_ACK;
@@ -779,6 +778,8 @@
       logic [15:0] seq_b;
       longint due;
       int count;
+      int measured;
+      int runs;
 
       board.measure_latency = 1'b1;
       for (int c = 0; c < 8; c++) configure_tree(c, 1, 16, c);
@@ -838,7 +839,9 @@
       end
       $display("latency with issue writes in the same bank: ack to count %0d cycles", board.ack_to_count_max);
 
-      // out-of-order completion whose run ends on a tag that is not in hand
+      // Out-of-order completion: seq + 1 completes first and its bank then
+      // completes a segment of ctx 33, so the run from seq would end on a tag
+      // that is not in hand. It is cut to seq alone, which keeps the bound.
       configure_tree(32, 1, 16, 0);
       configure_tree(33, 1, 16, 0);
       set_children(32, CHILD_SILENT);
@@ -864,8 +867,16 @@
         cycles(12);
         send_ack(2, 33, seq_b, 0, edge_count + 1);
         cycles(12);
+        measured = board.up_measured;
+        runs = board.runs_seen[32];
         send_ack(3, 32, seq, 0, edge_count + 1);
+        wait_retired(32, seq);
+        expect_value($sformatf("run length of the cumulative ack retiring ctx 32 seq %0d", seq), board.last_run_length[32], 1);
         drain();
+        expect_value($sformatf("ctx 32 seq %0d measured against the bound", seq), board.up_measured - measured, 1);
+        expect_value($sformatf("cumulative acks retiring ctx 32 seq %0d and %0d", seq, seq + 16'd1),
+                     board.runs_seen[32] - runs, 2);
+        $display("out-of-order completion: ctx 32 seq %0d retired %0d cycles after its last ack", seq, board.last_up_cycles);
       end
 
       $display("FIGURE ack_to_count_max_cycles %0d", board.ack_to_count_max);
