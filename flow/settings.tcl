@@ -1,0 +1,103 @@
+# armavir_rte layout settings, by stage (microns unless noted)
+
+# outline
+set core_utilization 0.56
+set aspect_ratio 1.3
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+
+# macros
+set macro_orientations {R0 MY MX R180}
+set macro_halo 1.0
+set child_bank_scope u_tracker
+set count_bank_scope u_completion
+set child_channel_min 12.0
+set context_table_gap 4.0
+set east_strip 12.0
+set parent_table_gap 2.0
+set count_lift 10.0
+set count_channel_min 6.0
+set count_guide_depth 6.0
+# levels between a count bank's macro and its bank module, and that module's read-modify-write registers
+set count_guide_levels 3
+set count_guide_registers {a[0-9]_*}
+
+# pins, by edge
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pins_west {in_valid in_ready in_data up_valid up_ready up_data}
+set pins_east {lane0_valid lane0_ready lane0_data lane1_valid lane1_ready lane1_data lane2_valid lane2_ready lane2_data lane3_valid lane3_ready lane3_data}
+set pins_south {ack0_valid ack0_ready ack0_data ack1_valid ack1_ready ack1_data ack2_valid ack2_ready ack2_data ack3_valid ack3_ready ack3_data}
+set pins_north {clk rst_n scan_en test_mode scan_in scan_out}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_pitch 21.6
+set m7_offset 10.8
+set m8_width 1.6
+set m8_pitch 21.6
+set m8_offset 5.4
+set m9_width 1.6
+set m9_pitch 21.6
+set m9_offset 5.4
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set supply_pin_layer M9
+
+# scan
+set scan_chains 16
+set scan_balance 1
+set scan_flop_from {DFFHQNx1 DFFHQNx2 DFFHQNx3}
+set scan_flop_to {SDFHx1 SDFHx2 SDFHx3}
+
+# cells kept out of repair: DFFHQx4 has no scan twin, thin and x1p cells crowd the pins;
+# the HB delay cells are freed again for hold repair
+set dont_use_cells {*DFFHQx4* *DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
+set port_buffer BUFx2_ASAP7_75t_L
+# slew and capacitance kept this many percent under the limits, for what extraction adds
+set slew_margin 20
+set cap_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ports that the func constraints bound by set_max_delay in place of a port budget
+set bounded_ports {rst_n scan_in scan_out}
+
+# placement
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set reset_sync_flops 2
+set scan_band_height 5.4
+
+# clock tree and repair
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set hold_margin 10
+set setup_margin 0
+set clocked_stages {cts grt route fill}
+
+# checks of the placed design
+set max_placed_utilization 0.72
+
+# routing
+set routing_adjustment 0.25
+# fillers of both flavors, since SLVT cells need their own implant beside them
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
