@@ -138,13 +138,13 @@ Acks for one segment on several ports in one cycle     merged; each child bit co
                                                        counts one error
 Same child's ack on two ports in one cycle             count drops by one, one error
 Acks to one count word in consecutive cycles           each sees the previous result (forwarded); both count
-Ack for a child bit that is already clear               dropped, one error, word unchanged
+Ack for a child bit that is already clear              dropped, one error, word unchanged
 Ack with a sequence number not in flight               dropped, one error
 Several acks to one bank in one cycle                  served one per cycle; ports in round robin; order free
-Ack, issue write and retire tag read on one bank        tag read first on the read port; issue write before queued
+Ack, issue write and retire tag read on one bank       tag read first on the read port; issue write before queued
                                                        acks; an ack never sees a word older than an earlier
                                                        request's write
-Completion of a slot that is not armed or done        dropped, one error for each child bit
+Late ack to a flushed or retired segment               dropped, one error for each child bit
 Configuration packet and segments                      takes effect between the segments before and after it
 Configuration response and cumulative ack              response first; order against earlier segments free
 Window full and ``up_ready`` low                       the segment waits; the timeout does not count

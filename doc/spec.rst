@@ -238,7 +238,11 @@ R4     upstream                 ``up_*`` output register, shared with configurat
 Each count bank keeps its latest completion (context, sequence number, tag). The tag is in hand when the
 run's newest segment is that bank's latest completion.
 
-R1 picks only while the holding register is free. ``oldest`` moves, and the slots become reusable, in the
+R1 picks only while the holding register is free, and never a context whose run is still in R1 or R2, so
+it always sees ``oldest`` and ``done`` after the previous run of that context has been captured. R1 copies a
+tag that is in hand into its own register, because the bank's latest completion can change before R3. An
+issue write that completes a segment at landing (no child, or aborted) also becomes its bank's latest
+completion. ``oldest`` moves, and the slots become reusable, in the
 cycle in which the run is captured in the holding register. Backpressure on ``up_*`` therefore never lets
 a new segment overwrite the count word of a tag that is still to be sent.
 
@@ -273,7 +277,8 @@ Disable, flush and the window timeout
 
 Disable stops sending, not counting. A segment of a disabled (or never enabled) context is still admitted
 and numbered, needs a context-window slot like any other, sends nothing, and completes at issue with the
-aborted flag, so the engine gets a cumulative ack for it. Acks of segments that were issued before the
+aborted flag, so the engine gets a cumulative ack for it. Child windows apply only to enabled contexts, so
+such a segment never waits in I4. Acks of segments that were issued before the
 disable still count, and those segments retire normally.
 
 FLUSH on a disabled context marks each of its armed (issued, landed and not retired) slots done and sets
@@ -293,7 +298,9 @@ or, for a wait in I1, while a configuration packet is in I2 to I5. A segment who
 left I4 finishes normally. The waiting
 segment and every later segment of that context then complete as aborted without being sent, so the
 stream always drains. Waiting on the upstream channel (oldest segment done but not yet retired) does not
-count. TIMEOUT 0 turns the timeout off.
+count. TIMEOUT 0 turns the timeout off. The engine must then never let a child fail silently, because a segment
+waiting on that child's window holds the ingress stream of every context, and the DISABLE and FLUSH that
+would clear it queue behind it.
 
 Late and stale acks
 ~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,39 @@
+# armavir_rte: RTL to GDS, the bench, the protocol models and sign-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+CONFIG := signoff/armavir_rte.toml
+
+.PHONY: all ci test signoff model clean
+all: final
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+include model/murphi/model.mk
+include scripts/checks.mk
+
+# sign-off checks that need only the sources
+signoff-sources:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/sources
+
+# constraints and taps on the placed layout
+signoff-early: $(FLOW_BUILD)/placed/placed.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/placed/placed.def --out build/signoff/early
+
+# reference model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# what CI runs on every landing
+ci: signoff-sources model-test placed floorplan-check floorplan-check-bad equiv-placed signoff-early
+
+test: ci
+
+# The whole sign-off, from a clean checkout to GDS. own-checks comes from scripts/checks.mk, the project's own
+# checks on the final layout; without it this target stops rather than skip them.
+signoff: final floorplan-check own-checks
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf build/armavir_rte build/signoff build/sim
