@@ -938,6 +938,9 @@ package rte_tb_pkg;
         2: begin
           errors_high = errors_certain + errors_ambiguous;
           foreach (pending[i]) if (pending[i].kind == ACK_MAY) errors_high++;
+          // the counter saturates
+          if (errors_high > 65535) errors_high = 65535;
+          if (expected.errors_low > 65535) expected.errors_low = 65535;
           if ($test$plusargs("debug_board"))
             $display("edge %0d: ack error counter %0d, expected %0d to %0d", stamp, data[15:0], expected.errors_low, errors_high);
           if (data[31:16] !== '0 || int'(data[15:0]) < expected.errors_low || int'(data[15:0]) > errors_high)

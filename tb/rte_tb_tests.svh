@@ -156,6 +156,34 @@
       send(enable_packet(14, 1'b0, '0));
       send(read_packet(OP_STATUS_READ, 14, 0));
       drain();
+
+      // every context loaded with its own first number, checked on the lanes
+      for (int c = 0; c < CONTEXTS; c++) configure_tree(c, 1, 16, c % 8, 1'b0);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        send(enable_packet(c, 1'b1, 16'(c * 1030 + 300)));
+        send(read_packet(OP_STATUS_READ, c, 1));
+      end
+      for (int c = 0; c < CONTEXTS; c++) segments(c, 1, 900);
+      drain();
+
+      // ENABLE without load keeps next and oldest, whatever its low bits hold
+      for (int c = 0; c < CONTEXTS; c++) begin
+        send(enable_packet(c, 1'b0, 16'(c * 517 + 9000)));
+        send(read_packet(OP_STATUS_READ, c, 0));
+        send(read_packet(OP_STATUS_READ, c, 1));
+      end
+      for (int c = 0; c < CONTEXTS; c++) send(read_packet(OP_STATUS_READ, c, 0));
+      for (int c = 0; c < CONTEXTS; c++) segments(c, 1, 901);
+      drain();
+
+      // a row rewrite restarts the child sequence of every context
+      for (int c = 0; c < CONTEXTS; c++) begin
+        configure_tree(c, 1, 16, c % 8, 1'b0);
+        segments(c, 1, 902);
+      end
+      drain();
+      for (int c = 0; c < CONTEXTS; c++)
+        expect_value($sformatf("ctx %0d next after its load", c), board.next[c], c * 1030 + 303);
       final_checks();
     endtask
 
@@ -185,6 +213,22 @@
         segments(22, 1, 100 + i);
       end
       drain();
+
+      // windows of 1 and 2 on every child slot, alone and beside wider ones
+      for (int window = 1; window <= 2; window++) begin
+        for (int k = 0; k < CHILDREN; k++) begin
+          logic [31:0] entries[CHILDREN];
+          for (int j = 0; j < CHILDREN; j++) entries[j] = '0;
+          entries[k] = child_entry(window, 27'(k * 97 + window));
+          configure(40 + k, entries, 28'(40 + k));
+          entries[(k + 3) % CHILDREN] = child_entry(16, 27'(k * 97 + 3));
+          entries[(k + 6) % CHILDREN] = child_entry(12, 27'(k * 97 + 6));
+          configure(48 + k, entries, 28'(48 + k));
+        end
+        for (int i = 0; i < 6; i++)
+          for (int c = 40; c < 56; c++) segments(c, 1, 500 + i);
+        drain();
+      end
 
       // rows rewritten between segments of one context
       ack_delay_min = 2;
@@ -439,7 +483,37 @@
         segments(43, 1, 700 + i);
       end
       drain();
+
+      // Error counter past 1024, four strays a cycle to a context that never
+      // held a segment. Nothing is flushed in this run, so the expected count
+      // is exact once the block is idle.
+      for (int i = 0; i < 1100; i++) send_ack(i % 4, 60, 16'(i), i % 8, edge_count + 2);
+      drain();
+      expect_value("ack errors that may or may not count", board.errors_ambiguous, 0);
+      send(read_packet(OP_STATUS_READ, 0, 2));
+      drain();
+
+      // and on to saturation
+      for (int i = 0; i < 65535 + 40 - board.errors_certain; i++)
+        send_ack(i % 4, 61, 16'(i), i % 8, edge_count + 2);
+      drain(30000);
+      send(read_packet(OP_STATUS_READ, 0, 2));
+      drain();
+      expect_value("ack errors sent", board.errors_certain, 65535 + 40);
       final_checks();
+    endtask
+
+    // every admitted segment sent or written
+    task wait_issued(int limit = 5000);
+      longint start;
+      start = edge_count;
+      while (ingress_queue.size() != 0 || bus.in_valid || board.unissued.size() != 0) begin
+        @(posedge bus.clk);
+        if (edge_count - start > limit) begin
+          fail($sformatf("segments not issued in %0d cycles; %s", limit, board.describe()));
+          finish_run();
+        end
+      end
     endtask
 
     // disable, flush, re-enable and late acks
@@ -448,6 +522,23 @@
       logic [15:0] seq;
       longint due;
       int errors_start;
+      int aborted_start;
+      int counted;
+
+      // Acks to count words that no segment has written since reset, with
+      // the sequence number that a word of all ones holds. Every one is an
+      // error, whatever the SRAM powered up with.
+      for (int c = 0; c < CONTEXTS; c++) send_ack(c % 4, c, 16'hffff, c % 8, edge_count + 2 + c / 4);
+      drain();
+      send(read_packet(OP_STATUS_READ, 0, 2));
+      expect_value("errors from acks to words never written", board.errors_certain, CONTEXTS);
+
+      // Fresh count words written back to back in one bank: the first
+      // segment of contexts c, c + 8, c + 16 and so on all land in bank c.
+      for (int c = 0; c < CONTEXTS; c++) configure_tree(c, 1, 16, c % 8);
+      for (int b = 0; b < BANKS; b++)
+        for (int c = b; c < CONTEXTS; c += BANKS) segments(c, 1, 1000);
+      drain();
 
       configure_tree(50, 2, 16, 0);
       configure_tree(51, 4, 16, 3);
@@ -555,6 +646,67 @@
       send(enable_packet(51, 1'b0, '0));
       segments(51, 6, 308);
       drain();
+
+      // every context with a full window of segments whose child is silent
+      send(timeout_packet(16'd0));
+      for (int c = 0; c < CONTEXTS; c++) begin
+        configure_tree(c, 1, 16, c % 8);
+        set_children(c, CHILD_SILENT);
+      end
+      for (int c = 0; c < CONTEXTS; c++) segments(c, inflight, 1100);
+      wait_issued();
+      aborted_start = board.aborted_segments;
+
+      // each context flushed in turn and filled again, the others untouched
+      for (int c = 0; c < CONTEXTS; c++) begin
+        send(packet(OP_DISABLE, c));
+        send(packet(OP_FLUSH, c));
+        send(read_packet(OP_STATUS_READ, c, 0));
+        send(enable_packet(c, 1'b0, '0));
+        segments(c, inflight, 1200);
+        if (c == 0)
+          for (int other = 0; other < CONTEXTS; other++) send(read_packet(OP_STATUS_READ, other, 0));
+      end
+      wait_issued();
+      for (int c = 0; c < CONTEXTS; c++) send(read_packet(OP_STATUS_READ, c, 0));
+      wait_ingress();
+      cycles(40);
+      expect_value("segments aborted by the flushes", board.aborted_segments - aborted_start, CONTEXTS * inflight);
+
+      // a burst of acks into one bank, one word of each context, is taken
+      // at one a cycle; the oldest segments are left so that nothing retires
+      for (int b = 0; b < BANKS; b++) begin
+        int count;
+        longint start;
+        logic [15:0] oldest;
+        count = 0;
+        start = edge_count + 2;
+        counted = board.acks_counted;
+        for (int c = 0; c < CONTEXTS; c++) begin
+          oldest = board.retired[c];
+          for (int i = 1; i < inflight; i++)
+            if (bank_of(c, oldest + 16'(i)) == b) begin
+              send_ack(count % 4, c, oldest + 16'(i), c % 8, start);
+              count++;
+            end
+        end
+        while (board.acks_counted < counted + count) begin
+          @(posedge bus.clk);
+          if (edge_count > start + 4 * count + 100) begin
+            fail($sformatf("burst of %0d acks into bank %0d not counted in %0d cycles", count, b, edge_count - start));
+            finish_run();
+          end
+        end
+        if (edge_count - start > count + 8)
+          fail($sformatf("burst of %0d acks into bank %0d took %0d cycles to count", count, b, edge_count - start));
+        $display("burst of %0d acks into bank %0d counted in %0d cycles", count, b, edge_count - start);
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        set_children(c, CHILD_ACK);
+        send_ack(c % 4, c, board.retired[c], c % 8, edge_count + 2);
+      end
+      drain();
+      send(timeout_packet(TIMEOUT_RESET));
       final_checks();
     endtask
 
@@ -652,6 +804,46 @@
       board.timeouts_allowed = 1'b0;
       send(read_packet(OP_STATUS_READ, 5, 0));
       send(read_packet(OP_STATUS_READ, 0, 3));
+      drain();
+
+      // On every context, a timeout one cycle into a child-window stall, right
+      // after the segment before it was issued. The flush must wait for that
+      // issue write, so both segments retire aborted. Only the context that
+      // timed out is disabled.
+      send(timeout_packet(16'd0));
+      for (int c = 0; c < CONTEXTS; c++) begin
+        configure_tree(c, 1, 1, c % 8);
+        set_children(c, CHILD_SILENT);
+      end
+      send(timeout_packet(16'd1));
+      drain();
+      for (int c = 0; c < CONTEXTS; c++) begin
+        int seen;
+        int aborted;
+        logic [15:0] first;
+        seen = board.timeouts_seen;
+        aborted = board.aborted_segments;
+        first = next_seq(c);
+        board.timeouts_allowed = 1'b1;
+        segments(c, 2, 800);
+        while (board.timeouts_seen == seen) begin
+          @(posedge bus.clk);
+          if (edge_count > watchdog_cycles - 1000) begin
+            fail($sformatf("no window timeout on ctx %0d with a window of 1 and TIMEOUT 1", c));
+            finish_run();
+          end
+        end
+        drain();
+        board.timeouts_allowed = 1'b0;
+        expect_value($sformatf("ctx %0d segments retired after its timeout", c), board.retired[c], first + 16'd2);
+        expect_value($sformatf("ctx %0d segments aborted by its timeout", c), board.aborted_segments - aborted, 2);
+        send(read_packet(OP_STATUS_READ, c, 0));
+        send(read_packet(OP_STATUS_READ, 0, 3));
+        if (c == 0 || c == CONTEXTS - 1)
+          for (int other = 0; other < CONTEXTS; other++) send(read_packet(OP_STATUS_READ, other, 0));
+        send(enable_packet(c, 1'b0, '0));
+        drain();
+      end
       send(timeout_packet(TIMEOUT_RESET));
       drain();
       final_checks();
