@@ -148,7 +148,7 @@ Late ack to a flushed or retired segment               dropped, one error for ea
 Configuration packet and segments                      takes effect between the segments before and after it
 Configuration response and cumulative ack              response first; order against earlier segments free
 Window full and ``up_ready`` low                       the segment waits; the timeout does not count
-Issue writes and acks on one bank, every cycle        issue writes first; the bank's acks wait while issue writes
+Issue writes and acks on one bank, every cycle         issue writes first; the bank's acks wait while issue writes
                                                        keep coming (at most one a cycle), so the latency bound holds
                                                        only without such contention
 =====================================================  ===========================================================
