@@ -1,0 +1,64 @@
+# The project's own checks of the routed layout, each with a bad case that must fail.
+# The scan shift and reset checks run in the simulator and live with its rules.
+
+CHECKS_BUILD ?= build/checks
+CHECK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+# expects the bad case's failure: exit status 1 and every line of its expected.txt in the log
+# Arguments: log, check name, case folder
+check_expect_failure = status=$$?; if [ $$status -ne 1 ]; then echo "$(2) on its bad case: exit $$status, expected 1"; exit 1; fi; \
+  while read -r line; do grep -qF -- "$$line" $(1) || { echo "$(2) on its bad case missed: $$line"; exit 1; }; \
+  done < $(3)/expected.txt; echo "$(2): the bad case $(3) fails as expected"
+
+# threshold-voltage share and utilization
+.PHONY: vt-share vt-share-bad
+vt-share: $(FLOW_BUILD)/fill/fill.odb
+	@mkdir -p $(CHECKS_BUILD)/vt
+	@$(PYTHON) scripts/vt_share.py --netlist $(FLOW_BUILD)/final/final.v --placed $(FLOW_BUILD)/placed/placed.def \
+	  --final $(FLOW_BUILD)/final/final.def --lef $(CHECK_LEFS) --report $(CHECKS_BUILD)/vt/vt_share.rpt \
+	  > $(CHECKS_BUILD)/vt/vt_share.log; status=$$?; tail -1 $(CHECKS_BUILD)/vt/vt_share.log; exit $$status
+
+VT_BAD = tests/cases/vt_share_bad
+vt-share-bad:
+	@mkdir -p $(CHECKS_BUILD)/vt
+	@$(PYTHON) scripts/vt_share.py --netlist $(VT_BAD)/netlist.v --placed $(VT_BAD)/layout.def --final $(VT_BAD)/layout.def \
+	  --lef $(CHECK_LEFS) > $(CHECKS_BUILD)/vt/vt_share_bad.log; \
+	  $(call check_expect_failure,$(CHECKS_BUILD)/vt/vt_share_bad.log,vt share,$(VT_BAD))
+
+# Clock insertion, skew and clock-pin slew on the final layout and its parasitics, one timer session a corner. The
+# corners run side by side with a thread each. The typical corner is where the sign-off bar on clock slew applies.
+CHECK_CORNERS = slow fast typical
+CHECK_SKEW_INPUTS = CHECK_DEF=$(FLOW_BUILD)/final/final.def CHECK_SPEF=$(FLOW_BUILD)/fill/fill.spef CHECK_THREADS=1
+
+.PHONY: clock-skew clock-skew-bad
+clock-skew: $(FLOW_BUILD)/fill/fill.odb
+	@mkdir -p $(CHECKS_BUILD)/skew
+	@rm -f $(CHECKS_BUILD)/skew/*.rpt
+	@for corner in $(CHECK_CORNERS); do \
+	  env $(CHECK_SKEW_INPUTS) CHECK_SDC=$(FLOW_FUNC_SDC) CHECK_CORNER=$$corner \
+	    CHECK_REPORT=$(CHECKS_BUILD)/skew/$$corner.rpt openroad -exit -no_init scripts/clock_skew.tcl \
+	    > $(CHECKS_BUILD)/skew/$$corner.log 2>&1 & \
+	done; wait
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+	  report=$(CHECKS_BUILD)/skew/$$corner.rpt; \
+	  if [ ! -s $$report ]; then grep -E '^(Error|\[ERROR)' $(CHECKS_BUILD)/skew/$$corner.log; \
+	    echo "clock skew $$corner: FAIL: no report, see $(CHECKS_BUILD)/skew/$$corner.log"; failed=1; continue; fi; \
+	  cat $$report >> $(CHECKS_BUILD)/skew/clock_skew.rpt; echo >> $(CHECKS_BUILD)/skew/clock_skew.rpt; \
+	  grep '^fault:' $$report; tail -1 $$report; tail -1 $$report | grep -q ": PASS:" || failed=1; \
+	done; exit $$failed
+
+SKEW_BAD = tests/cases/clock_skew_bad
+clock-skew-bad: $(FLOW_BUILD)/fill/fill.odb
+	@mkdir -p $(CHECKS_BUILD)/skew_bad
+	@rm -f $(CHECKS_BUILD)/skew_bad/slow.rpt
+	@env $(CHECK_SKEW_INPUTS) CHECK_SDC=$(SKEW_BAD)/tight_slew.sdc CHECK_CORNER=slow CHECK_REPORT=$(CHECKS_BUILD)/skew_bad/slow.rpt \
+	  openroad -exit -no_init scripts/clock_skew.tcl > $(CHECKS_BUILD)/skew_bad/slow.log 2>&1 \
+	  || { echo "clock skew on its bad case: the timer stopped, see $(CHECKS_BUILD)/skew_bad/slow.log"; exit 1; }
+	@if tail -1 $(CHECKS_BUILD)/skew_bad/slow.rpt | grep -q ": FAIL:"; then (exit 1); else (exit 0); fi; \
+	  $(call check_expect_failure,$(CHECKS_BUILD)/skew_bad/slow.rpt,clock skew,$(SKEW_BAD))
+
+# all of the project's own checks and their bad cases
+.PHONY: own-checks
+own-checks: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad clock-skew clock-skew-bad
