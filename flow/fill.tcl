@@ -24,6 +24,3 @@ report_worst_slack -min
 report_tns -min
 
 save_stage fill
-file mkdir $build/final
-write_def $build/final/final.def
-write_verilog -remove_cells [concat $tap_cell $fill_cells] $build/final/final.v

@@ -26,9 +26,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($aspect_ratio * $core_area) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect_ratio / $row_height)}]
+# The outline was sized at RTL freeze for 56% of the measured area at 1.3:1 and is kept from then on;
+# the utilization of the current netlist is only reported.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+puts [format "outline: frozen core, starting utilization %.3f (sized for %.2f)" \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] $core_utilization]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

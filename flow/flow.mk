@@ -13,19 +13,35 @@ export FLOW_BUILD
 export FLOW_SDC = $(FLOW_FUNC_SDC)
 export FLOW_NETLIST = $(FLOW_BUILD)/synth/synth.v
 
+# Content stamps: a rule runs again only when the checksums of its inputs, its own outputs or its settings differ
+# from those recorded when it last ran. File dates count for nothing, so a build/ restored into a new checkout is
+# taken as it stands. Each stamped rule lists FORCE, starts with $(unchanged) and ends with $(record); settings
+# and extra outputs of one rule are private, so that the rules it calls keep their own.
+.PHONY: FORCE
+FORCE:
+STAMP_SETTINGS = INFLIGHT=$(INFLIGHT)
+stamp = $(FLOW_BUILD)/stamps/$(notdir $@).sha256
+stamp_text = { sha256sum $(filter-out FORCE,$^) $@ $(STAMP_OUTPUTS) 2>/dev/null; echo '$(STAMP_SETTINGS)'; }
+unchanged = [ -f $(stamp) ] && $(stamp_text) | cmp -s - $(stamp)
+record = mkdir -p $(dir $(stamp)) && $(stamp_text) > $(stamp)
+
 # synthesis
-$(FLOW_BUILD)/synth/synth.v: $(FLOW_RTL) $(FLOW_FUNC_SDC) tools/synth.tcl
-	@mkdir -p $(FLOW_BUILD)/synth $(FLOW_LOGS)
-	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_FUNC_SDC) SYNTH_OUT=$(FLOW_BUILD)/synth \
-	  SYNTH_PARAMS="$(if $(INFLIGHT),INFLIGHT=$(INFLIGHT))" $(SYNTH_RUN) > $(FLOW_LOGS)/synth.log 2>&1 \
-	  || { tail -30 $(FLOW_LOGS)/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area|worst slack)' $(FLOW_LOGS)/synth.log
+$(FLOW_BUILD)/synth/synth.v: $(FLOW_RTL) $(FLOW_FUNC_SDC) tools/synth.tcl FORCE
+	@if $(unchanged); then echo "synth: inputs unchanged"; else \
+	  mkdir -p $(FLOW_BUILD)/synth $(FLOW_LOGS); echo "synth"; \
+	  SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_FUNC_SDC) SYNTH_OUT=$(FLOW_BUILD)/synth \
+	    SYNTH_PARAMS="$(if $(INFLIGHT),INFLIGHT=$(INFLIGHT))" $(SYNTH_RUN) > $(FLOW_LOGS)/synth.log 2>&1 \
+	    || { tail -30 $(FLOW_LOGS)/synth.log; exit 1; }; \
+	  grep -E '^(cells|registers|area|worst slack)' $(FLOW_LOGS)/synth.log; \
+	  $(record); fi
 
 # One rule a stage: the stage's script, the stage before it and the shared set-up.
 define flow_stage
-$(FLOW_BUILD)/$(1)/$(1).odb: $(2) flow/$(1).tcl $(FLOW_COMMON)
-	@mkdir -p $(FLOW_BUILD)/$(1) $(FLOW_LOGS)
-	$(PNR_RUN) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(1).log; exit 1; }
+$(FLOW_BUILD)/$(1)/$(1).odb: $(2) flow/$(1).tcl $(FLOW_COMMON) FORCE
+	@if $$(unchanged); then echo "$(1): inputs unchanged"; else \
+	  mkdir -p $(FLOW_BUILD)/$(1) $(FLOW_LOGS); echo "$(1)"; \
+	  $(PNR_RUN) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(1).log; exit 1; }; \
+	  $$(record); fi
 .PHONY: $(1)
 $(1): $(FLOW_BUILD)/$(1)/$(1).odb
 endef
@@ -51,7 +67,7 @@ floorplan-check: $(FLOW_BUILD)/placed/placed.odb
 
 # picture of a stage, for instance: make picture-placed
 picture-%: %
-	PICTURE_DEF=$(FLOW_BUILD)/$*/$*.def PICTURE_PNG=$(FLOW_BUILD)/$*/$*.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FLOW_BUILD)/$*/$*.def PICTURE_PNG=$(FLOW_BUILD)/$*/$*.png PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(FLOW_LOGS)/picture_$*.log 2>&1
 
 # the floorplan check must fail on its bad case, with every fault listed there
@@ -72,15 +88,84 @@ FLOW_KLAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 FLOW_GDS_CELLS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/fill/fill.odb
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  --output $(FLOW_BUILD)/final/klayout.lyt --lef-files $(FLOW_KLAYOUT_LEFS) --reference-dir $(FLOW_BUILD)/final
-	cd $(FLOW_BUILD)/final && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=final.def \
-	  -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(abspath $(FLOW_LOGS))/gds.log 2>&1 || { tail -20 $(abspath $(FLOW_LOGS))/gds.log; exit 1; }
+$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.def FORCE
+	@if $(unchanged); then echo "gds: inputs unchanged"; else \
+	  echo "gds"; \
+	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(FLOW_BUILD)/final/klayout.lyt --lef-files $(FLOW_KLAYOUT_LEFS) --reference-dir $(FLOW_BUILD)/final \
+	    > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }; \
+	  ( cd $(FLOW_BUILD)/final && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=final.def \
+	    -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py ) >> $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }; \
+	  $(record); fi
 
 .PHONY: gds
 gds: $(FLOW_BUILD)/final/final.gds
 
-# the last stage also streams the GDS
-fill: gds
+# ECO on the filled layout. It writes the final DEF, netlist and SPEF, so final/ always holds the ECO's layout.
+# ECO_PARASITICS names a sign-off run's parasitics folder (build/signoff/full/parasitics) to repair on its SPEF
+# in place of the stage's own extraction; the stage refuses it when that run read another layout.
+ECO_PARASITICS ?=
+FLOW_FINAL = $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v $(FLOW_BUILD)/final/final.spef
+$(FLOW_BUILD)/eco/eco.odb: private STAMP_SETTINGS = ECO_PARASITICS=$(ECO_PARASITICS)
+$(FLOW_BUILD)/eco/eco.odb: private STAMP_OUTPUTS = $(FLOW_FINAL)
+$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/fill/fill.odb flow/eco.tcl $(FLOW_COMMON) \
+  $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(ECO_PARASITICS)/../report.json) FORCE
+	@if $(unchanged); then echo "eco: inputs unchanged"; else \
+	  mkdir -p $(FLOW_BUILD)/eco $(FLOW_LOGS); echo "eco"; \
+	  ECO_PARASITICS=$(ECO_PARASITICS) $(PNR_RUN) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 \
+	    || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }; \
+	  cat $(FLOW_BUILD)/eco/summary.txt; \
+	  $(record); fi
+$(FLOW_FINAL): $(FLOW_BUILD)/eco/eco.odb ;
+
+.PHONY: eco final
+eco: $(FLOW_BUILD)/eco/eco.odb
+final: $(FLOW_BUILD)/final/final.gds $(FLOW_FINAL)
+
+# Hand-off views under views/: abstract LEF, a Liberty model and SPEF a corner, each corner in a session of
+# its own, and copies of the GDS, the routed netlist and the constraints of both modes
+FLOW_VIEWS = $(FLOW_BUILD)/views
+FLOW_VIEW_FILES = $(FLOW_VIEWS)/$(DESIGN).lef $(foreach corner,SS TT FF,$(FLOW_VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(FLOW_VIEWS)/$(DESIGN).gds $(FLOW_VIEWS)/$(DESIGN).v $(FLOW_VIEWS)/$(DESIGN)_func.sdc $(FLOW_VIEWS)/$(DESIGN)_shift.sdc
+
+$(FLOW_VIEWS)/$(DESIGN).lef: $(FLOW_BUILD)/eco/eco.odb flow/views.tcl $(FLOW_COMMON) FORCE
+	@if $(unchanged); then echo "views lef: inputs unchanged"; else \
+	  mkdir -p $(FLOW_VIEWS) $(FLOW_LOGS); echo "views lef"; \
+	  VIEW=lef $(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/views_lef.log 2>&1 || { tail -30 $(FLOW_LOGS)/views_lef.log; exit 1; }; \
+	  $(record); fi
+
+$(FLOW_VIEWS)/$(DESIGN)_%.lib: private STAMP_OUTPUTS = $(FLOW_VIEWS)/$(DESIGN)_$*.spef
+$(FLOW_VIEWS)/$(DESIGN)_%.lib: $(FLOW_BUILD)/eco/eco.odb flow/views.tcl $(FLOW_COMMON) FORCE
+	@if $(unchanged); then echo "views $*: inputs unchanged"; else \
+	  mkdir -p $(FLOW_VIEWS) $(FLOW_LOGS); echo "views $*"; \
+	  VIEW=$* $(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -30 $(FLOW_LOGS)/views_$*.log; exit 1; }; \
+	  $(record); fi
+
+# copies, made again whenever their content differs
+$(FLOW_VIEWS)/$(DESIGN).gds: $(FLOW_BUILD)/final/final.gds FORCE
+	@mkdir -p $(@D) && cmp -s $< $@ || cp $< $@
+$(FLOW_VIEWS)/$(DESIGN).v: $(FLOW_BUILD)/final/final.v FORCE
+	@mkdir -p $(@D) && cmp -s $< $@ || cp $< $@
+$(FLOW_VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc FORCE
+	@mkdir -p $(@D) && cmp -s $< $@ || cp $< $@
+
+.PHONY: views
+views: $(FLOW_VIEW_FILES)
+
+# layout pictures of the final DEF: macros, cells and the M8 and M9 straps, full size and scaled for the README
+FLOW_PICTURE = $(FLOW_BUILD)/picture/$(DESIGN).png
+FLOW_PICTURES = $(FLOW_PICTURE) $(FLOW_BUILD)/picture/$(DESIGN)_small.png
+$(FLOW_PICTURE): $(FLOW_BUILD)/final/final.def flow/picture.tcl FORCE
+	@if $(unchanged); then echo "$(notdir $@): inputs unchanged"; else \
+	  mkdir -p $(@D) $(FLOW_LOGS); echo "$(notdir $@)"; \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }; \
+	  $(record); fi
+
+$(FLOW_BUILD)/picture/$(DESIGN)_small.png: $(FLOW_PICTURE) scripts/scale_picture.py FORCE
+	@if $(unchanged); then echo "$(notdir $@): inputs unchanged"; else \
+	  klayout -zz -rd source=$< -rd target=$@ -rd width=500 -r scripts/scale_picture.py && $(record); fi
+
+.PHONY: picture
+picture: $(FLOW_PICTURES)

@@ -4,6 +4,9 @@
 set core_utilization 0.56
 set aspect_ratio 1.3
 set core_margin 2.16
+# frozen at RTL freeze: (7,423 um2 of cells + 5,389 um2 of macros) / 0.56 at 1.3:1
+set frozen_core_width 172.476
+set frozen_core_height 132.570
 set row_height 0.27
 set site_width 0.054
 

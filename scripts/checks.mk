@@ -14,7 +14,7 @@ check_expect_failure = status=$$?; if [ $$status -ne 1 ]; then echo "$(2) on its
 
 # threshold-voltage share and utilization
 .PHONY: vt-share vt-share-bad
-vt-share: $(FLOW_BUILD)/fill/fill.odb
+vt-share: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v
 	@mkdir -p $(CHECKS_BUILD)/vt
 	@$(PYTHON) scripts/vt_share.py --netlist $(FLOW_BUILD)/final/final.v --placed $(FLOW_BUILD)/placed/placed.def \
 	  --final $(FLOW_BUILD)/final/final.def --lef $(CHECK_LEFS) --report $(CHECKS_BUILD)/vt/vt_share.rpt \
@@ -30,10 +30,10 @@ vt-share-bad:
 # Clock insertion, skew and clock-pin slew on the final layout and its parasitics, one timer session a corner. The
 # corners run side by side with a thread each. The typical corner is where the sign-off bar on clock slew applies.
 CHECK_CORNERS = slow fast typical
-CHECK_SKEW_INPUTS = CHECK_DEF=$(FLOW_BUILD)/final/final.def CHECK_SPEF=$(FLOW_BUILD)/fill/fill.spef CHECK_THREADS=1
+CHECK_SKEW_INPUTS = CHECK_DEF=$(FLOW_BUILD)/final/final.def CHECK_SPEF=$(FLOW_BUILD)/final/final.spef CHECK_THREADS=1
 
 .PHONY: clock-skew clock-skew-bad
-clock-skew: $(FLOW_BUILD)/fill/fill.odb
+clock-skew: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v
 	@mkdir -p $(CHECKS_BUILD)/skew
 	@rm -f $(CHECKS_BUILD)/skew/*.rpt
 	@for corner in $(CHECK_CORNERS); do \
@@ -50,7 +50,7 @@ clock-skew: $(FLOW_BUILD)/fill/fill.odb
 	done; exit $$failed
 
 SKEW_BAD = tests/cases/clock_skew_bad
-clock-skew-bad: $(FLOW_BUILD)/fill/fill.odb
+clock-skew-bad: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v
 	@mkdir -p $(CHECKS_BUILD)/skew_bad
 	@rm -f $(CHECKS_BUILD)/skew_bad/slow.rpt
 	@env $(CHECK_SKEW_INPUTS) CHECK_SDC=$(SKEW_BAD)/tight_slew.sdc CHECK_CORNER=slow CHECK_REPORT=$(CHECKS_BUILD)/skew_bad/slow.rpt \

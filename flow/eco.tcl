@@ -1,0 +1,173 @@
+# Timing ECO on the routed and filled layout: repair at both corners on extracted wires, reroute what changed
+
+source [file join [file dirname [info script]] setup.tcl]
+set reports [stage_reports eco]
+load_stage fill {slow fast}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set block [ord::get_db_block]
+
+# parasitics
+# Sign-off's SPEF is taken only when its run read this very layout (fill.def among the inputs of its report),
+# since nets that it lacks would keep estimated wires without a word.
+set spef_dir [expr {[info exists env(ECO_PARASITICS)] ? $env(ECO_PARASITICS) : ""}]
+if {$spef_dir ne ""} {
+  set report_file [file join [file dirname $spef_dir] report.json]
+  set layout_hash [lindex [exec sha256sum $build/fill/fill.def] 0]
+  set file [open $report_file]
+  set signoff_report [read $file]
+  close $file
+  if {[string first "\"$layout_hash\"" $signoff_report] < 0} {
+    error "the parasitics in $spef_dir were extracted from another layout than fill.def"
+  }
+  read_spef -corner slow $spef_dir/SS.spef
+  read_spef -corner fast $spef_dir/FF.spef
+  puts "eco: parasitics from $spef_dir"
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $reports/before.spef
+  foreach corner {slow fast} { read_spef -corner $corner $reports/before.spef }
+  puts "eco: parasitics from the stage's own extraction"
+}
+
+proc slack_summary {} {
+  set values {}
+  foreach corner {slow fast} {
+    lappend values [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]
+  }
+  return $values
+}
+set before [slack_summary]
+report_checks -path_delay max -group_path_count 10 -corner slow -format end > $reports/setup_before.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -format end > $reports/hold_before.rpt
+
+# Each instance's master, place and nets, so that every change of the repair can be found afterwards.
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::fill_cells} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list $master [$inst getLocation] [$inst getOrient] $pins [$inst getPlacementStatus]]
+  }
+  return $state
+}
+
+remove_fillers
+set original [snapshot]
+global_route -start_incremental
+
+# repair
+# Cells that the repair keeps stay where they are, so no wire outside the change moves.
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+
+# Unchanged cells are locked while the new and resized ones are legalized around them.
+set repaired [snapshot]
+set added {}
+set resized {}
+set rewired {}
+foreach {name state} $repaired {
+  if {![dict exists $original $name]} {
+    lappend added $name
+    continue
+  }
+  lassign [dict get $original $name] master location orient pins
+  lassign $state new_master new_location new_orient new_pins
+  if {$new_master ne $master} {
+    lappend resized $name
+  } elseif {$new_pins ne $pins || $new_location ne $location} {
+    lappend rewired $name
+  }
+}
+set removed [llength [lmap name [dict keys $original] { if {[dict exists $repaired $name]} continue; set name }]]
+set movable [concat $added $resized]
+foreach name $movable { set is_movable($name) 1 }
+set locked {}
+foreach {name state} $repaired {
+  if {[lindex $state 4] eq "PLACED" && ![info exists is_movable($name)]} { lappend locked [$block findInst $name] }
+}
+foreach inst $locked { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# The wires of every net that reaches a new, resized, moved or rewired cell are taken off and routed anew.
+set touched {}
+foreach name [concat $movable $rewired] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+foreach {name state} $original {
+  if {[dict exists $repaired $name]} continue
+  foreach {pin net_name} [lindex $state 3] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} { dict set touched $net_name $net }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts [format "eco: %d cells added, %d resized, %d removed, %d rewired; %d nets lose their wires" \
+  [llength $added] [llength $resized] $removed [llength $rewired] $destroyed]
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -verbose 1
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_supplies
+check_macros
+check_placement -verbose
+detailed_route -check_only -output_drc $reports/drc_final.rpt
+set file [open $reports/drc_final.rpt]
+set drc_text [read $file]
+close $file
+set violations [regexp -all -line {^\s*violation type:} $drc_text]
+if {$violations || [string trim $drc_text] ne ""} {
+  error "router violations are left ($violations parsed), see $reports/drc_final.rpt"
+}
+
+# The database and DEF are written before extraction.
+save_stage eco
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $reports/eco.v
+file mkdir $build/final
+file copy -force $reports/eco.def $build/final/final.def
+file copy -force $reports/eco.v $build/final/final.v
+
+# timing after the change
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $reports/eco.spef }
+file copy -force $reports/eco.spef $build/final/final.spef
+set after [slack_summary]
+report_checks -path_delay max -group_path_count 30 -fields {fanout cap slew input_pins} -digits 1 -corner slow > $reports/setup_paths.rpt
+report_checks -path_delay min -group_path_count 30 -digits 1 -corner fast > $reports/hold_paths.rpt
+report_design_area
+
+set summary [open $reports/summary.txt w]
+puts $summary [format "cells added %d, resized %d, removed %d, rewired %d; nets rerouted %d; router violations %d" \
+  [llength $added] [llength $resized] $removed [llength $rewired] $destroyed $violations]
+puts $summary [format "%-22s %10s %10s" "" before after]
+foreach label {"setup WNS slow" "setup TNS slow" "hold WNS slow" "hold TNS slow" \
+               "setup WNS fast" "setup TNS fast" "hold WNS fast" "hold TNS fast"} value_before $before value_after $after {
+  puts $summary [format "%-22s %10.2f %10.2f" $label $value_before $value_after]
+}
+close $summary
+puts [exec cat $reports/summary.txt]
