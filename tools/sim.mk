@@ -58,7 +58,7 @@ sim_expect_failure = status=$$?; last=$$(tail -n 1 $(1)); \
 
 # scan shift through all chains of the routed netlist
 .PHONY: scan-shift scan-shift-bad
-scan-shift: $(FLOW_BUILD)/fill/fill.odb $(SIM_CELL_MODELS)
+scan-shift: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v $(SIM_CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/scan
 	@rm -f $(CHECKS_BUILD)/scan/chains.svh
 	@$(PYTHON) scripts/scan_chains.py $(SIM_NETLIST_FINAL) --header $(CHECKS_BUILD)/scan/chains.svh \
@@ -67,7 +67,7 @@ scan-shift: $(FLOW_BUILD)/fill/fill.odb $(SIM_CELL_MODELS)
 	  > $(CHECKS_BUILD)/scan/shift.log 2>&1; $(call sim_verdict,$(CHECKS_BUILD)/scan/shift.log,SCAN SHIFT)
 
 SCAN_BAD = tests/cases/scan_shift_bad
-scan-shift-bad: $(FLOW_BUILD)/fill/fill.odb $(SIM_CELL_MODELS)
+scan-shift-bad: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v $(SIM_CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/scan_bad
 	@rm -f $(CHECKS_BUILD)/scan_bad/chains.svh
 	@$(PYTHON) scripts/scan_chains.py $(SIM_NETLIST_FINAL) --break-chain $$(cat $(SCAN_BAD)/break.txt) \
@@ -87,7 +87,7 @@ reset-x-rtl:
 	@$(SIM_RTL) $(SIM_RTL_FILES) tb/checks/reset_x_tb.sv --top reset_x_tb > $(CHECKS_BUILD)/reset/rtl.log 2>&1; \
 	  $(call sim_verdict,$(CHECKS_BUILD)/reset/rtl.log,RESET X)
 
-reset-x-netlist: $(FLOW_BUILD)/fill/fill.odb $(SIM_CELL_MODELS)
+reset-x-netlist: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v $(SIM_CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/reset
 	@$(SIM_NETLIST) $(SIM_NETLIST_FINAL) tb/checks/reset_x_tb.sv --top reset_x_tb > $(CHECKS_BUILD)/reset/netlist.log 2>&1; \
 	  $(call sim_verdict,$(CHECKS_BUILD)/reset/netlist.log,RESET X)
