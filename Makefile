@@ -15,7 +15,7 @@ include scripts/checks.mk
 
 # sign-off checks that need only the sources
 signoff-sources:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/sources
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/sources
 
 # constraints and taps on the placed layout
 signoff-early: $(FLOW_BUILD)/placed/placed.odb
