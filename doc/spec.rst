@@ -452,7 +452,20 @@ Floorplan
 The outline is a rectangle of about 1.3 to 1, wide side east to west, sized for 56% starting utilization
 (standard-cell area after synthesis plus macro area, over the core area). With ``A_cells`` from synthesis
 and 5,385 um2 of macros, the core area is ``(A_cells + 5385) / 0.56``, width ``sqrt(1.3 * area)`` and
-height ``width / 1.3``. The figures of the current synthesis are in ``runs/``.
+height ``width / 1.3``, rounded to the site and the row.
+
+The RTL was frozen at commit fefbb37, and the outline with it. The synthesis of that RTL gave 7,423 um2 of
+cells, so the core is (7,423 + 5,389) / 0.56 = 22,879 um2. The frozen outline is:
+
+============  ===========  ============  ===========
+Outline       Width (um)   Height (um)   Area (um2)
+============  ===========  ============  ===========
+Core          172.476      132.570       22,865
+Die           176.796      136.890       24,202
+============  ===========  ============  ===========
+
+The core sits 2.16 um inside the die on every side. Later RTL changes need a reason from a sign-off report,
+the review table or a failing test, and the floorplan keeps this outline.
 
 Macros keep orientations R0, MY, MX or R180, because their pins sit on M4 along the west edge of each
 master, which is its long edge for all but the parent table. The data flow sets the first placement:

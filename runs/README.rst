@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are the worst slacks in func at the slow
+corner (hold at the fast one), in ps; overflow is the global router's final count of tracks; area is the
+standard-cell area of the final layout (placed area for runs that stopped earlier).
+
+=====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
+Run    Commit      Stage reached           Setup      TNS    Hold       Overflow  DRC    Area um2    Record
+=====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
+r01    9d5257d     synthesis               n/a        n/a    n/a        n/a       n/a    14,584 /    ``r01_first_synthesis.rst``
+                                                                                         12,610
+r02    db26021     routed, extracted       +33.9      0      +7.7       81        0      9,570       ``r02_first_layout.rst``
+r03    db26021     whole sign-off          +27.5      0      +7.4       81        0      9,570       ``r03_first_signoff.rst``
+r04    6a8ec3b     power and IR (diag.)    n/a        n/a    n/a        n/a       n/a    9,570       ``r04_power_ir.rst``
+=====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
+
+Sign-off's figures of the last whole run, which ``signoff run --record`` writes, are in ``signoff.csv``.
+The layout picture of the last whole run is ``layout.png``.
