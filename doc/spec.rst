@@ -484,5 +484,12 @@ Pins on the east and west edges use M4 and M6, and on the north and south edges 
 pins are grouped in bit order along the part of the edge that faces its logic. Every macro has a halo,
 and no blockage stands in front of a pin edge. Signals route on M1 to M7. The power grid has M1 and M2
 rails, M5 and M6 straps, sparse M7 straps that join M6 to M8, and M8 and M9 straps that carry power only.
-The block's supply pins are its M9 straps. Static IR drop must stay within 2% of the supply on each rail,
+The block's supply pins are its M9 straps.
+
+The macros draw most of the current (about 96 of 111 mW on the workload, each 1R1W bank about 7 mA), so
+the grid is densest above them. M8 straps are 1.6 um wide at a 5.4 um pitch and M9 straps 1.6 um at
+10.8 um, since neither carries signals. Core M7 straps stay 21.6 um apart to spare the signal tracks, but
+over each bank the macro grid adds M7 straps at 4.32 um (8.64 um over the context table), so the current
+reaches M8 within about 2 um of M6. The parent table is only 6 um tall and sat under a single M6 strap, so
+it gets its own M6 straps at 2.16 um and M5 macro straps at 1.08 um. Static IR drop must stay within 2% of the supply on each rail,
 with 2 mW added for each single-port macro and 3 mW for each 1R1W macro.

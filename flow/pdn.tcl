@@ -23,12 +23,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# macros: M5 straps across their M4 supply pins, joined to the M6 straps above
-define_pdn_grid -name macros -macro -cells $macro_masters -orient $macro_orientations \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# macros: M5 straps across their M4 supply pins, M7 straps over them down to M6 and up to M8
+proc macro_grid {name masters m5_pitch m7_pitch} {
+  define_pdn_grid -name $name -macro -cells $masters -orient $::macro_orientations \
+    -halo [lrepeat 4 $::macro_halo] -voltage_domains CORE
+  add_pdn_stripe -grid $name -layer M5 -width $::macro_strap_width -pitch $m5_pitch -offset 1.0
+  add_pdn_stripe -grid $name -layer M7 -width $::m7_width -pitch $m7_pitch -offset 1.0
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $::m6_m7_cut_pitch
+  add_pdn_connect -grid $name -layers {M7 M8}
+}
+macro_grid regfiles {fakeregfile_64x64 fakeregfile_128x64} $macro_strap_pitch $macro_m7_pitch
+macro_grid context_table fakeram7_64x256 $macro_strap_pitch $context_table_m7_pitch
+macro_grid parent_table fakeram7_64x28 $parent_table_strap_pitch $macro_m7_pitch
+
+# The parent table is one M6 pitch tall, so the core grid would cross it with a single strap a net.
+# It gets M6 straps of its own to spread its current over more M5 to M6 vias.
+add_pdn_stripe -grid parent_table -layer M6 -width $m6_width -spacing 0.096 -pitch $parent_table_m6_pitch -offset 0.5
 
 pdngen -failed_via_report $reports/failed_vias.rpt
 
