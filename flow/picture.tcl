@@ -9,10 +9,10 @@ foreach master {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64 fakeregfile_128
 }
 read_def $env(PICTURE_DEF)
 
-# Signal wires and the lower grid would hide the cells at this scale, so only the M8 and M9 straps are drawn
-# over the macros and cells.
+# Signal wires and the grid below M9 would hide the cells at this scale, so only the M9 straps, the block's
+# supply pins, are drawn over the macros and cells.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {{Instances/Physical/Fill cell} false}
