@@ -13,6 +13,8 @@ r01    9d5257d     synthesis               n/a        n/a    n/a        n/a     
 r02    db26021     routed, extracted       +33.9      0      +7.7       81        0      9,570       ``r02_first_layout.rst``
 r03    db26021     whole sign-off          +27.5      0      +7.4       81        0      9,570       ``r03_first_signoff.rst``
 r04    6a8ec3b     power and IR (diag.)    n/a        n/a    n/a        n/a       n/a    9,570       ``r04_power_ir.rst``
+r05    af401f3     power and IR (diag.)    +49.7      0      +10.0      99        0      9,586       ``r05_power_grid.rst``
+r06    af401f3     whole sign-off          +57.3      0      +9.2       99        0      9,586       ``r06_signoff_open.rst``
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run, which ``signoff run --record`` writes, are in ``signoff.csv``.
