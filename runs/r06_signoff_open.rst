@@ -56,3 +56,7 @@ Vt share                   SLVT 1.2% of 64,205 cells; utilization 61.9% placed, 
 skew and insertion         flop skew 27.3 / 19.9 / 16.8 ps at SS / TT / FF; port registers within 13.8 ps
                            of the mean; worst clock-tree pin slew 57.5 ps at TT
 =========================  ==============================================================================
+
+``make signoff`` from a fresh clone of commit cc05971 rebuilt the layout from the RTL and repeated this run in
+17 minutes: the same verdict, and the ``record`` check found all 19 recorded figures within 2% of
+``signoff.csv``. In that clone no locked folder sat beside the checkout, so ``lock`` had nothing to compare.
