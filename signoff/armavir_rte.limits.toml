@@ -14,12 +14,11 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# full-load macro power, 2 mW single port and 3 mW 1R1W
+# full-load macro power, 2 mW single port and 3 mW 1R1W; at INFLIGHT 8 every bank is a 64x64 regfile
 [power]
 macro_mw.fakeram7_64x256 = 2.0
 macro_mw.fakeram7_64x28 = 2.0
 macro_mw.fakeregfile_64x64 = 3.0
-macro_mw.fakeregfile_128x64 = 3.0
 
 # clk at 1.0 GHz in func, scan shift at 100 MHz
 [[timing.clock]]
@@ -97,3 +96,8 @@ max = 6
 [[goal]]
 figure = "bench_last_ack_to_up_max_cycles"
 max = 10
+
+# outline frozen with the RTL: die 176.796 x 136.890 um
+[[goal]]
+figure = "die_area_um2"
+max = 24202

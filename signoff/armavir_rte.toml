@@ -28,10 +28,6 @@ model = ["tb/models/macro_monitor_pkg.sv", "tb/models/fakeram7_64x28.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/macro_monitor_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
 
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/macro_monitor_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
-
 # scan chains are stitched in layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -83,3 +79,4 @@ names = [
   "in_data[112]", "in_data[113]", "in_data[114]", "in_data[115]", "in_data[116]", "in_data[117]",
 ]
 reason = "ack word bits 38 to 0 and ingress bits 117 to 100 are ignored by the interface specification"
+
