@@ -5,7 +5,8 @@ The architecture plan was reviewed against the requirements in three passes by r
 writing it, and a second set of cases (DR-14 to DR-17) was worked through the plan later. DR-18 and DR-19 came
 from the protocol models (:doc:`protocol_models`). Each row is a fault that was shown with a concrete case, and
 the specification carries every fix. A bench run is named by its plusarg (``test=flush`` is the run started
-with ``+test=flush``).
+with ``+test=flush``). A planted fault is named by its patch in ``tests/faults/``, and sign-off checks that
+the run given beside it fails on the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +21,7 @@ with ``+test=flush``).
      - Ready outputs stay high for one or two edges after ``rst_n`` falls and transfers are lost; outputs are X at power-up.
      - high
      - Every valid and ready output is gated by the synchronizer's asynchronously cleared output and by a port enable set after the tree releases the logic.
-     - ``test=reset`` (no handshake while ``rst_n`` is low or outputs are masked, minimum length, mid-traffic, first access); the four-state reset simulation
+     - ``test=reset`` (no handshake while ``rst_n`` is low or outputs are masked, minimum length, mid-traffic, first access); the four-state reset simulation; fault ``ready_in_reset`` (``test=reset``)
    * - DR-2
      - A context with no valid child never retires and its window blocks every context.
      - high
@@ -60,7 +61,7 @@ with ``+test=flush``).
      - 34 free-running macro clock pins draw about 91 mW.
      - medium
      - Every macro clock pin is gated by its access.
-     - sign-off power check; power in ``runs/``
+     - the testbench's macro port check in every run (no clock edge or enable without an access); sign-off power check; power in ``runs/``
    * - DR-10
      - Typical-only macro views and 50 ps of macro hold over 1,500 to 2,600 pins.
      - medium
@@ -85,7 +86,7 @@ with ``+test=flush``).
      - A flush cannot pass the segment stalled on the failed child's window, so every context hangs.
      - high
      - The window timeout disables and flushes the stalled context without an ingress packet; its segments complete as aborted.
-     - ``test=timeout``; ``ack_messages`` model
+     - ``test=timeout``; ``ack_messages`` model; fault ``timeout_never`` (``test=timeout``)
    * - DR-15
      - After a reset, acks from before it match new segments of the same numbers.
      - high
@@ -95,12 +96,12 @@ with ``+test=flush``).
      - An ack in the pipeline during a flush completes the slot after it is freed and reused.
      - high
      - A completion sets ``done`` only in an armed slot; armed is set on landing and cleared at retire.
-     - ``test=flush`` (acks in flight during the flush); ``count_pipeline`` model
+     - ``test=flush`` (acks in flight during the flush); ``count_pipeline`` model; fault ``done_unarmed`` (``test=flush``)
    * - DR-17
      - Retire reads a childless segment's tag before its issue write lands.
      - high
      - Done is set only when the issue write lands; tag reads are forwarded from A4 and A5.
-     - ``test=fanout``, ``test=flush``; ``count_pipeline`` model
+     - ``test=fanout``, ``test=flush``; ``count_pipeline`` model; faults ``early_tag_read`` (``test=fanout``) and ``no_forwarding`` (``test=acks``)
    * - DR-18
      - R1 picks a context again at the edge its run is captured, still sees the old ``oldest`` and acks the segment twice.
      - high

@@ -393,6 +393,13 @@ wrapper. They gate every macro clock pin by that pin's access (the macros' Liber
 edge, so 34 free-running macro clock pins would draw about 91 mW), the pipeline stage registers, the
 per-context state groups, the done bitmaps and the lane buffers.
 
+Each macro port has one access signal in its wrapper (``access`` for a table, ``read_enable`` and
+``write_enable`` for a register file), and the port is accessed in a cycle when that signal is high at the
+rising edge of ``clk`` that ends the cycle. The signal drives both the port's clock gate and its enable pin
+(``ce_in``, ``ren_in`` or ``wen_in``). In func mode the port's clock pin therefore rises once in a cycle with an
+access and not at all in a cycle without one, and the enable pin is high exactly in the cycles with an access.
+The testbench checks both pins of every macro port in every cycle after the reset has reached every flop.
+
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup is closed at SS (0.63 V, 100 C)
 and hold at SS and FF, with 5% OCV on cells and nets. The macro Liberty views are typical only (0.7 V,
 25 C), so the constraints derate the macros by 10% and every macro timing or power figure is an

@@ -80,3 +80,28 @@ names = [
 ]
 reason = "ack word bits 38 to 0 and ingress bits 117 to 100 are ignored by the interface specification"
 
+# planted faults in the RTL, each caught by a bench run
+[[fault]]
+name = "no_forwarding"
+patch = "tests/faults/no_forwarding.patch"
+fails = "bench:run/test=acks"
+
+[[fault]]
+name = "done_unarmed"
+patch = "tests/faults/done_unarmed.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+name = "early_tag_read"
+patch = "tests/faults/early_tag_read.patch"
+fails = "bench:run/test=fanout"
+
+[[fault]]
+name = "ready_in_reset"
+patch = "tests/faults/ready_in_reset.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+name = "timeout_never"
+patch = "tests/faults/timeout_never.patch"
+fails = "bench:run/test=timeout"

@@ -197,6 +197,7 @@ package rte_env_pkg;
         end
       end
       if (macro_monitor_pkg::overflow) fail("macro write log overflowed");
+      check_macro_ports(edge_now);
 
       // reset mask
       if (bus.rst_n !== 1'b1) begin
@@ -245,7 +246,7 @@ package rte_env_pkg;
           ack_transfers++;
           if (first_ack_edge < 0) first_ack_edge = edge_next;
           if (first_ack_edge == edge_next) first_ack_count++;
-          board.ack(edge_next, bus.ack_data[p]);
+          board.ack(edge_next, bus.ack_data[p], p);
         end
       end
       for (int l = 0; l < 4; l++) begin
@@ -266,6 +267,17 @@ package rte_env_pkg;
         if (model_check) model_upstream(bus.up_data);
       end
       board.tick(edge_next);
+    endfunction
+
+    // Every macro port is clocked and enabled only in the cycles of its
+    // accesses, from the edge at which the reset tree has reached every flop.
+    function void check_macro_ports(longint edge_now);
+      string fault;
+      if (macro_monitor_pkg::port_overflow) fail("the macro models hold more ports than the monitor");
+      for (int port = 0; port < macro_monitor_pkg::port_count; port++) begin
+        fault = macro_monitor_pkg::check_port(port, edge_now > RESET_GRACE);
+        if (fault != "") fail($sformatf("macro port at edge %0d: %s", edge_now, fault));
+      end
     endfunction
 
     // child model: every received descriptor is acked by policy
@@ -470,6 +482,9 @@ package rte_env_pkg;
       if (macro_monitor_pkg::instances[macro_monitor_pkg::RAM_64X256] != 1
           || macro_monitor_pkg::instances[macro_monitor_pkg::RAM_64X28] != 1)
         fail("design does not hold exactly one context table and one parent table macro");
+      if (macro_monitor_pkg::port_count != 2 + 2 * (CHILDREN + BANKS))
+        fail($sformatf("the macro models show %0d ports, expected %0d", macro_monitor_pkg::port_count,
+                       2 + 2 * (CHILDREN + BANKS)));
       $display("test %s: %0d segments in flight per context", test_name, inflight);
     endfunction
 

@@ -16,6 +16,8 @@ package rte_tb_pkg;
   // reset tree reaches the pipeline by the third edge.
   localparam int RESET_GRACE = 4;
 
+  localparam int ACK_PORTS = 4;
+
   // packets
   function automatic logic [127:0] packet(logic [3:0] opcode, int ctx);
     logic [127:0] word;
@@ -130,11 +132,13 @@ package rte_tb_pkg;
     bit [7:0] acked;
     int window;
     bit issue_written;
+    longint issue_edge;
     bit completed;
     longint completed_edge;
     bit flushed;
     longint flush_edge;
     longint last_ack_edge;
+    int last_ack_port;
     longint counted_edge[CHILDREN];
     longint admit_edge;
     int write_epoch;
@@ -160,6 +164,7 @@ package rte_tb_pkg;
     int child;
     ack_class_e kind;
     longint stamp;
+    int port;
   } ack_pending_t;
 
   typedef struct {
@@ -239,8 +244,9 @@ package rte_tb_pkg;
     int last_ack_to_up_bound;
     int up_measured;
     int last_up_cycles;
-    bit [7:0] banks_count_measured;
-    bit [7:0] banks_up_measured;
+    // worst figures of each ack port and count bank pair, -1 until measured
+    int pair_count_max[ACK_PORTS][BANKS];
+    int pair_up_max[ACK_PORTS][BANKS];
     int retired_segments;
     int aborted_segments;
 
@@ -254,6 +260,10 @@ package rte_tb_pkg;
       last_ack_to_up_bound = 10;
       up_measured = 0;
       last_up_cycles = 0;
+      foreach (pair_count_max[p, b]) begin
+        pair_count_max[p][b] = -1;
+        pair_up_max[p][b] = -1;
+      end
       foreach (shadow[b, w]) shadow[b][w].valid = 1'b0;
       clear();
     endfunction
@@ -448,11 +458,13 @@ package rte_tb_pkg;
       seg.acked = '0;
       seg.window = inflight;
       seg.issue_written = 1'b0;
+      seg.issue_edge = 0;
       seg.completed = 1'b0;
       seg.completed_edge = 0;
       seg.flushed = 1'b0;
       seg.flush_edge = 0;
       seg.last_ack_edge = -1;
+      seg.last_ack_port = -1;
       for (int k = 0; k < CHILDREN; k++) seg.counted_edge[k] = -1;
       seg.admit_edge = stamp;
       seg.write_epoch = write_epoch[ctx];
@@ -636,7 +648,7 @@ package rte_tb_pkg;
     endfunction
 
     // acks
-    function void ack(longint stamp, logic [63:0] word);
+    function void ack(longint stamp, logic [63:0] word, int port);
       int ctx;
       logic [15:0] seq;
       int child;
@@ -657,6 +669,7 @@ package rte_tb_pkg;
       entry.seq = seq;
       entry.child = child;
       entry.stamp = stamp;
+      entry.port = port;
       repeated = 1'b0;
       foreach (pending[i]) if (pending[i].key == key && pending[i].kind != ACK_ERROR) repeated = 1'b1;
       if (segments.exists(segkey)) begin
@@ -691,6 +704,7 @@ package rte_tb_pkg;
       logic [7:0] cleared;
       int found;
       longint last_edge;
+      int last_port;
       now = stamp;
       ctx = word_context(address);
       seq = data[CW_SEQ_HI:CW_SEQ_LO];
@@ -728,6 +742,7 @@ package rte_tb_pkg;
           fail($sformatf("issue write ctx %0d seq %0d is %h, expected remaining %0d outstanding %b tag %h", ctx, seq, data,
                          popcount8(expected_bits), expected_bits, segments[key].tag));
         segments[key].issue_written = 1'b1;
+        segments[key].issue_edge = stamp;
         issued(key);
         if (expected_bits == 8'd0) begin
           segments[key].completed = !segments[key].must_abort;
@@ -751,6 +766,7 @@ package rte_tb_pkg;
         return;
       end
       last_edge = -1;
+      last_port = -1;
       for (int child = 0; child < CHILDREN; child++) begin
         if (!cleared[child]) continue;
         found = -1;
@@ -766,7 +782,10 @@ package rte_tb_pkg;
         end
         acks_counted++;
         if (pending[found].kind == ACK_MATCH) count_latency(stamp, pending[found], bank);
-        if (pending[found].stamp > last_edge) last_edge = pending[found].stamp;
+        if (pending[found].stamp > last_edge) begin
+          last_edge = pending[found].stamp;
+          last_port = pending[found].port;
+        end
         pending.delete(found);
 
         // A matched bit is still an error unless it lowers the count of a
@@ -788,6 +807,7 @@ package rte_tb_pkg;
           segments[key].completed = 1'b1;
           segments[key].completed_edge = stamp;
           segments[key].last_ack_edge = last_edge;
+          segments[key].last_ack_port = last_port;
         end
       end
     endfunction
@@ -797,7 +817,7 @@ package rte_tb_pkg;
       cycles = int'(stamp - entry.stamp);
       if (!measure_latency) return;
       if (cycles > ack_to_count_max) ack_to_count_max = cycles;
-      banks_count_measured[bank] = 1'b1;
+      if (cycles > pair_count_max[entry.port][bank]) pair_count_max[entry.port][bank] = cycles;
       if (cycles > ack_to_count_bound)
         fail($sformatf("ack ctx %0d seq %0d child %0d accepted at stamp %0d written at stamp %0d (bank %0d): %0d cycles, bound %0d",
                        entry.ctx, entry.seq, entry.child, entry.stamp, stamp, bank, cycles, ack_to_count_bound));
@@ -852,8 +872,15 @@ package rte_tb_pkg;
         segment_t seg;
         key = segment_key(ctx, first + 16'(i));
         seg = segments[key];
+        // Done is set at the edge that writes the count word, and pick, hold
+        // and the upstream register take an edge each, so a segment retires
+        // 4 edges after its issue write and its completing write at the
+        // earliest. Earlier, retire may have read a tag that was not written.
         if (!seg.issue_written)
           fail($sformatf("ctx %0d seq %0d retires before its issue write has landed", ctx, seg.seq));
+        else if (stamp < seg.issue_edge + 4 || (seg.completed && !seg.flushed && stamp < seg.completed_edge + 4))
+          fail($sformatf("ctx %0d seq %0d retires at stamp %0d, issue write at %0d, completed at %0d", ctx, seg.seq,
+                         stamp, seg.issue_edge, seg.completed ? seg.completed_edge : -1));
         if (aborted) eligible = seg.must_abort || (seg.flushed && !(seg.completed && seg.completed_edge < seg.flush_edge));
         else eligible = seg.completed && !seg.must_abort;
         if (!eligible)
@@ -886,7 +913,8 @@ package rte_tb_pkg;
       up_measured++;
       last_up_cycles = cycles;
       if (cycles > last_ack_to_up_max) last_ack_to_up_max = cycles;
-      banks_up_measured[bank_of(seg.ctx, seg.seq)] = 1'b1;
+      if (seg.last_ack_port >= 0 && cycles > pair_up_max[seg.last_ack_port][bank_of(seg.ctx, seg.seq)])
+        pair_up_max[seg.last_ack_port][bank_of(seg.ctx, seg.seq)] = cycles;
       if (cycles > last_ack_to_up_bound)
         fail($sformatf("ctx %0d seq %0d (bank %0d) last ack at stamp %0d, upstream ack at stamp %0d: %0d cycles, bound %0d",
                        seg.ctx, seg.seq, bank_of(seg.ctx, seg.seq), seg.last_ack_edge, stamp, cycles, last_ack_to_up_bound));

@@ -979,15 +979,16 @@
       for (int c = 0; c < 16; c++) set_children(c, CHILD_SILENT);
       drain();
 
-      // one ack at a time, each bank from two ports
-      for (int round = 0; round < 2; round++) begin
+      // One ack at a time from every port to every bank. Contexts 0 to 7
+      // start at seq 0, so in round p context c acks into bank (p + c) mod 8.
+      for (int port = 0; port < ACK_PORTS; port++) begin
         for (int c = 0; c < 8; c++) begin
           seq = next_seq(c);
-          segments(c, 1, round);
+          segments(c, 1, port);
           wait_sent(c, seq);
           cycles(12);
           for (int k = 0; k < CHILDREN; k++)
-            if (board.segments[segment_key(c, seq)].sent[k]) send_ack((c + round * 2) % 4, c, seq, k, edge_count + 1);
+            if (board.segments[segment_key(c, seq)].sent[k]) send_ack(port, c, seq, k, edge_count + 1);
           wait_retired(c, seq);
           cycles(12);
         end
@@ -1071,13 +1072,45 @@
         $display("out-of-order completion: ctx 32 seq %0d retired %0d cycles after its last ack", seq, board.last_up_cycles);
       end
 
+      report_pairs();
       $display("FIGURE ack_to_count_max_cycles %0d", board.ack_to_count_max);
       $display("FIGURE last_ack_to_up_max_cycles %0d", board.last_ack_to_up_max);
-      if (board.banks_count_measured != 8'hff) fail($sformatf("ack to count measured at banks %b only", board.banks_count_measured));
-      if (board.banks_up_measured != 8'hff) fail($sformatf("last ack to upstream measured at banks %b only", board.banks_up_measured));
       board.measure_latency = 1'b0;
       final_checks();
     endtask
+
+    // Both figures of every ack port and count bank pair. Bank 0 is the west
+    // end of the count-bank row and bank 7 the east end, so ack0 to bank 7 and
+    // ack3 to bank 0 are the longest pairs in the layout.
+    function void report_pairs();
+      int count_cycles;
+      int up_cycles;
+      int worst_count[4];
+      int worst_up[4];
+      worst_count = '{-1, 0, 0, 0};
+      worst_up = '{-1, 0, 0, 0};
+      for (int port = 0; port < ACK_PORTS; port++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          count_cycles = board.pair_count_max[port][bank];
+          up_cycles = board.pair_up_max[port][bank];
+          $display("latency ack%0d to bank %0d: ack to count %s, last ack to upstream %s", port, bank,
+                   count_cycles < 0 ? "not measured" : $sformatf("%0d cycles", count_cycles),
+                   up_cycles < 0 ? "not measured" : $sformatf("%0d cycles", up_cycles));
+          if (count_cycles < 0 || up_cycles < 0)
+            fail($sformatf("latency from ack%0d to bank %0d not measured", port, bank));
+          if (count_cycles > board.ack_to_count_bound || up_cycles > board.last_ack_to_up_bound)
+            fail($sformatf("latency from ack%0d to bank %0d over the bounds of %0d and %0d cycles", port, bank,
+                           board.ack_to_count_bound, board.last_ack_to_up_bound));
+          if (count_cycles > worst_count[0]) worst_count = '{count_cycles, port, bank, 0};
+          if (count_cycles == worst_count[0]) worst_count[3]++;
+          if (up_cycles > worst_up[0]) worst_up = '{up_cycles, port, bank, 0};
+          if (up_cycles == worst_up[0]) worst_up[3]++;
+        end
+      end
+      $display("latency worst pairs: ack to count %0d cycles at ack%0d to bank %0d (%0d pairs at %0d), last ack to upstream %0d cycles at ack%0d to bank %0d (%0d pairs at %0d)",
+               worst_count[0], worst_count[1], worst_count[2], worst_count[3], worst_count[0], worst_up[0], worst_up[1],
+               worst_up[2], worst_up[3], worst_up[0]);
+    endfunction
 
     // sustained workload: throughput figures and activity for power
     task measure_window(int ctx_low, int ctx_high, int count, int lanes_per_segment,

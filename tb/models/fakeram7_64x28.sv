@@ -12,6 +12,13 @@ module fakeram7_64x28 (
 
   initial macro_monitor_pkg::register_instance(macro_monitor_pkg::RAM_64X28);
 
+  // port activity
+  int port = -1;
+
+  initial port = macro_monitor_pkg::register_port($sformatf("%m.ce_in"));
+  always @(ce_in or port) macro_monitor_pkg::note_enable(port, ce_in);
+  always @(posedge clk) macro_monitor_pkg::note_clock(port);
+
   always @(posedge clk) begin
     if ($isunknown(ce_in) || (ce_in && ($isunknown(we_in) || $isunknown(addr_in)))) begin
       rd_out <= 'x;

@@ -30,6 +30,19 @@ module fakeregfile_128x64 (
 
   initial macro_monitor_pkg::register_instance(macro_monitor_pkg::REGFILE_128X64);
 
+  // port activity
+  int read_port = -1;
+  int write_port = -1;
+
+  initial begin
+    read_port = macro_monitor_pkg::register_port($sformatf("%m.ren_in"));
+    write_port = macro_monitor_pkg::register_port($sformatf("%m.wen_in"));
+  end
+  always @(ren_in or read_port) macro_monitor_pkg::note_enable(read_port, ren_in);
+  always @(wen_in or write_port) macro_monitor_pkg::note_enable(write_port, wen_in);
+  always @(posedge rclk) macro_monitor_pkg::note_clock(read_port);
+  always @(posedge wclk) macro_monitor_pkg::note_clock(write_port);
+
   always @(posedge rclk) begin
     if ($isunknown(ren_in) || (ren_in && $isunknown(raddr_in))) begin
       read_word <= 'x;
