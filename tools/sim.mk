@@ -1,4 +1,4 @@
-# Simulator rules: the bench runs on the RTL, the scan shift of the routed netlist and the reset check.
+# Simulator rules: the bench runs on the RTL, the latency run and the scan shift on the routed netlist, and the reset check.
 # Poppy exits 0 on a bench failure, so every run is judged by the last line of its log.
 
 SIM_SEED ?= 1
@@ -43,6 +43,19 @@ SIM_RTL_FILES = rtl/rte_pkg.sv $(filter-out rtl/rte_pkg.sv,$(sort $(wildcard rtl
 SIM_RTL = poppy sim --timescale 1ns/1ps --threads 4 -incdir tb tb/models/icg_cell.sv tb/models/async_flop_cell.sv \
   $(SIM_MACRO_MODELS)
 SIM_NETLIST_FINAL = $(FLOW_BUILD)/final/final.v
+
+# latency run on the routed netlist, judged like a bench run, with its latency lines and figures shown
+SIM_BENCH_FILES = rtl/rte_pkg.sv tb/rte_tb_if.sv tb/rte_tb_pkg.sv tb/rte_env_pkg.sv tb/armavir_rte_tb.sv
+
+.PHONY: sim-latency-routed
+sim-latency-routed: $(FLOW_BUILD)/final/final.v $(SIM_CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)/latency
+	@$(SIM_NETLIST) +incdir+tb $(SIM_NETLIST_FINAL) $(SIM_BENCH_FILES) --top armavir_rte_tb --seed $(SIM_SEED) \
+	  +test=latency +period_ns=1 > $(CHECKS_BUILD)/latency/routed.log 2>&1; \
+	  status=$$?; last=$$(tail -n 1 $(CHECKS_BUILD)/latency/routed.log); \
+	  grep -E '^(latency|FIGURE|out-of-order|test latency)' $(CHECKS_BUILD)/latency/routed.log; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$@: BENCH PASS"; \
+	  else tail -5 $(CHECKS_BUILD)/latency/routed.log; echo "$@: failed (exit $$status)"; exit 1; fi
 
 # A check passes on its verdict line alone, and a bad case must end on its FAIL line with every expected line shown.
 # Arguments: log, verdict prefix
