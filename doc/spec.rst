@@ -377,13 +377,18 @@ Modes
 Mode       Clock        Use
 =========  ===========  =============================================================
 func       1.0 ns       normal operation, ``test_mode`` and ``scan_en`` low
-shift      10 ns        scan shift at 100 MHz, ``test_mode`` and ``scan_en`` high
+shift      10 ns        scan test at 100 MHz, ``test_mode`` high, ``scan_en`` high to shift and low to capture
 =========  ===========  =============================================================
 
 Every flop but the two synchronizer flops is a scan flop. They are stitched by placement into 16 chains
 balanced within one flop, from ``scan_in[i]`` to ``scan_out[i]``. The scan ports exist in the RTL with
 ``scan_out`` tied low; the chains are stitched after the first global placement. Clock gates take
 ``scan_en`` as their test enable, so every register is clocked during shift.
+
+The tester runs both shift and capture at 100 MHz, so the shift mode times every path at 10 ns with
+``scan_en`` free: the shift paths into the scan inputs, the switch of ``scan_en`` through its buffer tree
+to about 12,500 scan flops and every clock gate's test enable, and the functional paths of the capture
+cycle. Only ``test_mode`` is held, at 1.
 
 Clocking
 --------
@@ -400,6 +405,14 @@ rising edge of ``clk`` that ends the cycle. The signal drives both the port's cl
 access and not at all in a cycle without one, and the enable pin is high exactly in the cycles with an access.
 The testbench checks both pins of every macro port in every cycle after the reset has reached every flop.
 
+The clock tree is held to a transition of 65 ps at every pin (buffers, gates, register and macro clock
+pins) at every corner in both modes. Sign-off's bar is 60 ps at the clock pins at TT. On this tree the
+transitions at SS are about 1.25 times those at TT, so 65 ps at SS keeps every pin near 52 ps at TT, with
+8 ps left for what extraction of the routed tree adds. A pin at 65 ps is also well inside the range of the
+flops' timing tables (up to 320 ps), and it keeps the tree's own insertion delay low. The
+constraints set the limit with ``set_max_transition -clock_path``, the tree builder aims at it at SS, and
+the project's skew check reads the transition at every pin of the tree at SS, TT and FF in both modes.
+
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup is closed at SS (0.63 V, 100 C)
 and hold at SS and FF, with 5% OCV on cells and nets. The macro Liberty views are typical only (0.7 V,
 25 C), so the constraints derate the macros by 10% and every macro timing or power figure is an
@@ -415,7 +428,7 @@ Interface       Edge    Delay        Reason
 ``up_*``        west    400 ps       same engine; ``up_ready`` too
 ``laneN_*``     east    550 ps       transmit scheduler across the die; ``laneN_ready`` too
 ``ackN_*``      south   500 ps       receive pipelines; ``ackN_ready`` too
-``scan_*``      north   shift only   ``scan_in`` and ``scan_out`` at 2 ns in the 10 ns shift clock
+``scan_*``      north   shift only   tester, 3,000 ps in and out at 10 ns; hold kept
 ==============  ======  ===========  ======================================================
 
 The statement gives one delay per interface, and we apply it to the handshake signal running the other way
@@ -423,6 +436,16 @@ as well, because that wire crosses the same distance. Every input is registered 
 every output comes from a register, so each port path has the clock period less its budget: 600 ps for the
 west edge, 450 ps for the lanes and 500 ps for the acks. Ports are driven by ``BUFx4_ASAP7_75t_L``; the west
 and south ports and ``scan_out`` carry 5 fF and the lanes 10 fF.
+
+In the shift mode every port but ``rst_n`` and ``test_mode`` is timed against ``clk`` for the tester: the
+scan ports, ``scan_en`` and, for the capture cycle, the functional ports. We give the tester 3,000 ps of the
+10 ns cycle at each end. That covers the tester's own skew (up to 1 ns), the chip's pad buffers and the
+wiring from the pads to the block at SS (up to 1.5 ns), and the part of the chip's clock tree ahead of
+the block, which the mean arrival at the registers does not include (up to 0.5 ns). Inputs change no earlier
+than the clock edge at the registers, so the minimum input delay is 0 and hold is checked at every input,
+as it is for outputs with a minimum output delay of 0. The block keeps 7,000 ps for each port path, far
+more than the longest of them (the ``scan_en`` tree) needs. ``rst_n`` keeps its 7,000 ps bound without a
+hold check, as an asynchronous input held steady by the tester through a shift or capture.
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -488,8 +511,12 @@ master, which is its long edge for all but the parent table. The data flow sets 
   band, next to the ``in_*`` and ``up_*`` pins.
 
 Pins on the east and west edges use M4 and M6, and on the north and south edges M5 and M7. Each interface's
-pins are grouped in bit order along the part of the edge that faces its logic. Every macro has a halo,
-and no blockage stands in front of a pin edge. Signals route on M1 to M7. The power grid has M1 and M2
+pins are spread evenly, in bit order, over the part of the edge that faces its logic, and neighbouring bits
+alternate between the two layers. Packed at the least pitch on one layer, the 128 ``in_data`` pins took
+12 um of the west edge and crowded the tracks behind them. Every macro has a halo. No blockage stands in
+the finished layout, but during global placement the channels of the child row and the east strip, which
+carry the child banks', the tables' and the lanes' pins, are held to 55% cell density, so that the logic
+around them does not take the tracks those pins need. Signals route on M1 to M7. The power grid has M1 and M2
 rails, M5 and M6 straps, sparse M7 straps that join M6 to M8, and M8 and M9 straps that carry power only.
 The block's supply pins are its M9 straps.
 

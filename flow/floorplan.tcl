@@ -168,48 +168,22 @@ foreach {bank side edge} $count_edges {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins, grouped in bit order on the edge that faces their logic
-proc port_list {prefixes} {
-  set ports {}
-  foreach prefix $prefixes {
-    set bits {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      set name [$bterm getName]
-      if {$name eq $prefix || [string match "$prefix\\\[*\\\]" $name]} { lappend bits $name }
-    }
-    if {![llength $bits]} { error "no port $prefix" }
-    lappend ports {*}[lsort -dictionary $bits]
-  }
-  return $ports
+# pins, each where the pin order puts it, so that a rebuild keeps them where the chip routes to them
+set pin_order [file join [file dirname [info script]] pin_order.txt]
+set channel [open $pin_order]
+set placed {}
+foreach line [split [read $channel] "\n"] {
+  if {[lindex $line 0] ne "pin"} continue
+  lassign $line - port edge along layer x y
+  if {[$block findBTerm $port] eq "NULL"} { error "$pin_order names $port, which is no port" }
+  place_pin -pin_name $port -layer $layer -location [list $x $y]
+  lappend placed $port
 }
-proc pin_group {edge begin end prefixes} {
-  set ports [port_list $prefixes]
-  set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $edge $begin $end]
-  foreach prefix $prefixes {
-    set_io_pin_constraint -group -order -pin_names [port_list [list $prefix]]
-  }
+close $channel
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed} { error "$pin_order has no place for [$bterm getName]" }
 }
-set band_bottom [expr {$count_top + $macro_halo}]
-set band_top [expr {$child_bottom - $macro_halo}]
-set band_middle [expr {($band_bottom + $band_top) / 2.0}]
-pin_group left $band_middle $band_top {in_valid in_ready in_data}
-pin_group left $band_bottom $band_middle {up_valid up_ready up_data}
-set lane_bottom $parent_y
-set lane_top [expr {$context_y + $context_height}]
-set lane_step [expr {($lane_top - $lane_bottom) / 4.0}]
-foreach lane {0 1 2 3} {
-  set top [expr {$lane_top - $lane * $lane_step}]
-  pin_group right [expr {$top - $lane_step}] $top [list lane${lane}_valid lane${lane}_ready lane${lane}_data]
-}
-set ack_step [expr {($count_right - $x0) / 4.0}]
-foreach port {0 1 2 3} {
-  set begin [expr {$x0 + $port * $ack_step}]
-  pin_group bottom $begin [expr {$begin + $ack_step}] [list ack${port}_valid ack${port}_ready ack${port}_data]
-}
-# North pins sit over the middle channel of the child row, where no macro covers their wires.
-set north_begin [expr {$x0 + 2 * $child_gap + 2 * 2 * $child_width}]
-pin_group top $north_begin [expr {$north_begin + $child_gap}] $pins_north
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+puts "pins placed from $pin_order: [llength $placed]"
 
 # supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

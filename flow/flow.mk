@@ -46,7 +46,7 @@ $(FLOW_BUILD)/$(1)/$(1).odb: $(2) flow/$(1).tcl $(FLOW_COMMON) FORCE
 $(1): $(FLOW_BUILD)/$(1)/$(1).odb
 endef
 
-$(eval $(call flow_stage,floorplan,$(FLOW_BUILD)/synth/synth.v))
+$(eval $(call flow_stage,floorplan,$(FLOW_BUILD)/synth/synth.v flow/pin_order.txt))
 $(eval $(call flow_stage,pdn,$(FLOW_BUILD)/floorplan/floorplan.odb))
 $(eval $(call flow_stage,scan_swap,$(FLOW_BUILD)/pdn/pdn.odb))
 $(eval $(call flow_stage,place,$(FLOW_BUILD)/scan_swap/scan_swap.odb))
@@ -63,7 +63,7 @@ synth: $(FLOW_BUILD)/synth/synth.v
 # floorplan and scan targets on the placed design
 floorplan-check: $(FLOW_BUILD)/placed/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/placed/placed.def --settings flow/settings.tcl \
-	  --netlist $(FLOW_BUILD)/synth/synth.v
+	  --pin-order flow/pin_order.txt --netlist $(FLOW_BUILD)/synth/synth.v
 
 # picture of a stage, for instance: make picture-placed
 picture-%: %
@@ -75,6 +75,7 @@ picture-%: %
 floorplan-check-bad:
 	@mkdir -p $(FLOW_LOGS)
 	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/layout.def --settings flow/settings.tcl \
+	  --pin-order tests/cases/floorplan_bad/pin_order.txt \
 	  > $(FLOW_LOGS)/floorplan_bad.log; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "floorplan check on the bad case: exit $$status, expected 1"; exit 1; fi; \
 	while read -r fault; do \
@@ -126,7 +127,9 @@ final: $(FLOW_BUILD)/final/final.gds $(FLOW_FINAL)
 # Hand-off views under views/: abstract LEF, a Liberty model and SPEF a corner, each corner in a session of
 # its own, and copies of the GDS, the routed netlist and the constraints of both modes
 FLOW_VIEWS = $(FLOW_BUILD)/views
-FLOW_VIEW_FILES = $(FLOW_VIEWS)/$(DESIGN).lef $(foreach corner,SS TT FF,$(FLOW_VIEWS)/$(DESIGN)_$(corner).lib) \
+FLOW_VIEW_CORNERS = SS TT FF
+FLOW_VIEW_FILES = $(FLOW_VIEWS)/$(DESIGN).lef \
+  $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(DESIGN)_$(corner).lib $(FLOW_VIEWS)/$(DESIGN)_$(corner).spef) \
   $(FLOW_VIEWS)/$(DESIGN).gds $(FLOW_VIEWS)/$(DESIGN).v $(FLOW_VIEWS)/$(DESIGN)_func.sdc $(FLOW_VIEWS)/$(DESIGN)_shift.sdc
 
 $(FLOW_VIEWS)/$(DESIGN).lef: $(FLOW_BUILD)/eco/eco.odb flow/views.tcl $(FLOW_COMMON) FORCE
@@ -141,6 +144,9 @@ $(FLOW_VIEWS)/$(DESIGN)_%.lib: $(FLOW_BUILD)/eco/eco.odb flow/views.tcl $(FLOW_C
 	  mkdir -p $(FLOW_VIEWS) $(FLOW_LOGS); echo "views $*"; \
 	  VIEW=$* $(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -30 $(FLOW_LOGS)/views_$*.log; exit 1; }; \
 	  $(record); fi
+
+# each corner's SPEF comes with its Liberty
+$(FLOW_VIEWS)/$(DESIGN)_%.spef: $(FLOW_VIEWS)/$(DESIGN)_%.lib ;
 
 # copies, made again whenever their content differs
 $(FLOW_VIEWS)/$(DESIGN).gds: $(FLOW_BUILD)/final/final.gds FORCE

@@ -5,8 +5,10 @@ set reports [stage_reports grt]
 load_stage cts {slow fast}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+dict for {layer adjustment} $routing_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+file delete -force $reports/congestion.rpt $reports/congestion_final.rpt
+# Without a count of rounds the router stops early once every edge over its adjusted capacity has free tracks.
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 # scan_en is freed for repair as after placement; its case analysis is put back by hand, since reading the

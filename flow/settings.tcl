@@ -14,6 +14,7 @@ set site_width 0.054
 set macro_orientations {R0 MY MX R180}
 set macro_halo 1.0
 set child_bank_scope u_tracker
+set table_scope u_lookup
 set count_bank_scope u_completion
 set child_channel_min 12.0
 set context_table_gap 4.0
@@ -77,6 +78,7 @@ set scan_flop_to {SDFHx1 SDFHx2 SDFHx3}
 # the HB delay cells are freed again for hold repair
 set dont_use_cells {*DFFHQx4* *DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
 set port_buffer BUFx2_ASAP7_75t_L
+set scan_in_buffer HB4xp67_ASAP7_75t_L
 # slew and capacitance kept this many percent under the limits, for what extraction adds
 set slew_margin 20
 set cap_margin 10
@@ -87,6 +89,10 @@ set bounded_ports {rst_n scan_in scan_out}
 
 # placement
 set place_density 0.60
+# cell density in the channels in front of macro pin edges, in percent, during global placement
+set channel_density 55
+# demand over capacity that routability-driven placement aims at
+set routability_target 0.9
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
@@ -105,6 +111,8 @@ set clocked_stages {cts grt route fill}
 set max_placed_utilization 0.72
 
 # routing
-set routing_adjustment 0.25
+# Share of each layer's tracks held back from global routing. M2 and M3 keep more for the cells' pin access; the
+# layers above carry no cell pins.
+set routing_adjustments {M2 0.30 M3 0.30 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # fillers of both flavors, since SLVT cells need their own implant beside them
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}

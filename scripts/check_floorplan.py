@@ -384,6 +384,7 @@ def check(args):
     for prefix, side in sides.items():
         if prefix not in buses:
             faults.append(f"pins: no port {prefix}")
+    faults += check_pin_order(design, dbu, read_pin_order(args.pin_order))
 
     # routing layers
     top = settings["signal_layers"].split("-")[-1] if isinstance(settings["signal_layers"], str) else None
@@ -400,6 +401,58 @@ def check(args):
         faults.append(f"routing: the grid has no {settings['supply_pin_layer']} straps")
 
     faults += check_scan(design, settings)
+    return faults
+
+
+def read_pin_order(path):
+    """Pins and interface ranges of the pin order file."""
+    pins = {}
+    interfaces = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "pin" and len(words) == 7:
+                pins[words[1]] = {"edge": words[2], "along": float(words[3]), "layer": words[4],
+                                  "at": (float(words[5]), float(words[6]))}
+            elif words[0] == "interface" and len(words) >= 6:
+                interfaces[words[1]] = (words[2], float(words[3]), float(words[4]), words[5:])
+            else:
+                raise CheckError(f"{path}:{number}: not a pin or interface line: {line.strip()}")
+    if not pins:
+        raise CheckError(f"{path}: no pins")
+    return pins, interfaces
+
+
+def check_pin_order(design, dbu, order):
+    """Every signal pin at the layer and centre that the pin order gives, within its interface's range."""
+    pins, interfaces = order
+    faults = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["at"] is None or not pin["rects"]:
+            continue
+        want = pins.get(name)
+        if want is None:
+            faults.append(f"pin order: {name} has no place in the pin order")
+            continue
+        rect = pin["rects"][0]
+        x = (pin["at"][0] + (rect[0] + rect[2]) / 2) / dbu
+        y = (pin["at"][1] + (rect[1] + rect[3]) / 2) / dbu
+        if pin["layers"][0] != want["layer"] or abs(x - want["at"][0]) > 0.001 or abs(y - want["at"][1]) > 0.001:
+            faults.append(f"pin order: {name} is at ({x:.3f}, {y:.3f}) on {pin['layers'][0]}, the pin order "
+                          f"puts it at ({want['at'][0]:.3f}, {want['at'][1]:.3f}) on {want['layer']}")
+    for name, want in pins.items():
+        if name not in design["pins"]:
+            faults.append(f"pin order: {name} is in the pin order but not in the layout")
+        base = base_port(name)
+        interface = "test" if base in ("clk", "rst_n", "test_mode") or base.startswith("scan_") else base.split("_")[0]
+        if interface not in interfaces:
+            faults.append(f"pin order: {name} belongs to no interface of the pin order")
+            continue
+        edge, begin, end, layers = interfaces[interface]
+        if want["edge"] != edge or not begin - 0.001 <= want["along"] <= end + 0.001 or want["layer"] not in layers:
+            faults.append(f"pin order: {name} lies outside the range of interface {interface}")
     return faults
 
 
@@ -530,6 +583,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--pin-order", required=True, help="pin order file that the floorplan places the pins from")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and macros)")
     args = parser.parse_args()
     try:
