@@ -4,6 +4,7 @@
 create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+set_max_transition -clock_path 65 [get_clocks clk]
 
 # mode
 # Normal operation: scan shift is off, so every scan flop loads D and the clock gates follow their enables.

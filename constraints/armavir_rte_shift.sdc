@@ -4,11 +4,10 @@
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+set_max_transition -clock_path 65 [get_clocks clk]
 
 # mode
-# Scan shift: every scan flop loads SI, and the clock gates are held open by their test enable.
-set_case_analysis 1 [get_ports scan_en]
-# Scan shift: the synchronizer is bypassed, so rst_n reaches the reset tree as a plain input from the tester.
+# Scan test: the synchronizer is bypassed, so rst_n reaches the reset tree as a plain input from the tester.
 set_case_analysis 1 [get_ports test_mode]
 
 # variation
@@ -27,21 +26,22 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports {lane*_valid lane*_data[*]}]
 
-# scan chains and reset, north edge
-# The tester takes 2000 ps of each 10000 ps shift cycle outside the block, so paths from scan_in and rst_n and to
-# scan_out get the other 8000 ps as a bound; the tester's hold margin is its own.
-set scan_inputs [get_ports {scan_in[*] rst_n}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_false_path -hold -from $scan_inputs
-set_max_delay 8000 -from $scan_inputs
-set_false_path -hold -to $scan_outputs
-set_max_delay 8000 -to $scan_outputs
+# port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
 
-# functional ports
-# The tester holds the functional ports during shift; they get a one-period bound in place of a budget.
-set data_inputs [get_ports {in_valid in_data[*] up_ready lane*_ready ack*_valid ack*_data[*]}]
-set data_outputs [get_ports {in_ready up_valid up_data[*] lane*_valid lane*_data[*] ack*_ready}]
-set_false_path -hold -from $data_inputs
-set_max_delay 10000 -from $data_inputs
-set_false_path -hold -to $data_outputs
-set_max_delay 10000 -to $data_outputs
+# tester ports
+# The tester drives every input and strobes every output 3000 ps from the clock edge at the registers, so shift,
+# the switch of scan_en and the capture cycle are all timed, hold included.
+set tester_inputs [get_ports {scan_en scan_in[*] in_valid in_data[*] up_ready lane*_ready ack*_valid ack*_data[*]}]
+set tester_outputs [get_ports {scan_out[*] in_ready up_valid up_data[*] lane*_valid lane*_data[*] ack*_ready}]
+set_input_delay {*}$outside -max 3000 $tester_inputs
+set_input_delay {*}$outside -min 0 $tester_inputs
+set_output_delay {*}$outside -max 3000 $tester_outputs
+set_output_delay {*}$outside -min 0 $tester_outputs
+
+# reset
+# rst_n only clears the bypassed synchronizer and feeds the reset tree, and the tester holds it steady for a whole
+# shift or capture, so it gets a bound in place of a budget and no hold check.
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 7000 -ignore_clock_latency -from [get_ports rst_n]

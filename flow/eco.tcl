@@ -5,7 +5,7 @@ set reports [stage_reports eco]
 load_stage fill {slow fast}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+dict for {layer adjustment} $routing_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 set block [ord::get_db_block]
 
 # parasitics
@@ -64,6 +64,17 @@ proc snapshot {} {
 remove_fillers
 set original [snapshot]
 global_route -start_incremental
+
+# scan inputs
+# In the shift mode the tester's scan inputs reach the first flop of each chain through their port buffer
+# alone, which missed hold there by about 15 ps, so those buffers become delay cells.
+foreach port [get_ports scan_in*] {
+  foreach iterm [[$block findNet [get_full_name $port]] getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { error "[get_full_name $port] drives [$inst getName], not a port buffer" }
+    replace_cell [get_cells [$inst getName]] $scan_in_buffer
+  }
+}
 
 # repair
 # Cells that the repair keeps stay where they are, so no wire outside the change moves.

@@ -27,33 +27,35 @@ vt-share-bad:
 	  --lef $(CHECK_LEFS) > $(CHECKS_BUILD)/vt/vt_share_bad.log; \
 	  $(call check_expect_failure,$(CHECKS_BUILD)/vt/vt_share_bad.log,vt share,$(VT_BAD))
 
-# Clock insertion, skew and clock-pin slew on the final layout and its parasitics, one timer session a corner. The
-# corners run side by side with a thread each. The typical corner is where the sign-off bar on clock slew applies.
+# Clock insertion, skew and the slew at every pin of the clock tree on the final layout and its parasitics, one timer
+# session for each mode and corner, side by side with a thread each. The clock-path transition limit of the mode's
+# constraints binds at every corner; the sign-off bar on clock-pin slew applies at the typical one.
 CHECK_CORNERS = slow fast typical
+CHECK_MODES = func shift
 CHECK_SKEW_INPUTS = CHECK_DEF=$(FLOW_BUILD)/final/final.def CHECK_SPEF=$(FLOW_BUILD)/final/final.spef CHECK_THREADS=1
 
 .PHONY: clock-skew clock-skew-bad
 clock-skew: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v
 	@mkdir -p $(CHECKS_BUILD)/skew
 	@rm -f $(CHECKS_BUILD)/skew/*.rpt
-	@for corner in $(CHECK_CORNERS); do \
-	  env $(CHECK_SKEW_INPUTS) CHECK_SDC=$(FLOW_FUNC_SDC) CHECK_CORNER=$$corner \
-	    CHECK_REPORT=$(CHECKS_BUILD)/skew/$$corner.rpt openroad -exit -no_init scripts/clock_skew.tcl \
-	    > $(CHECKS_BUILD)/skew/$$corner.log 2>&1 & \
-	done; wait
-	@failed=0; for corner in $(CHECK_CORNERS); do \
-	  report=$(CHECKS_BUILD)/skew/$$corner.rpt; \
-	  if [ ! -s $$report ]; then grep -E '^(Error|\[ERROR)' $(CHECKS_BUILD)/skew/$$corner.log; \
-	    echo "clock skew $$corner: FAIL: no report, see $(CHECKS_BUILD)/skew/$$corner.log"; failed=1; continue; fi; \
+	@for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  env $(CHECK_SKEW_INPUTS) CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_REPORT=$(CHECKS_BUILD)/skew/$${mode}_$$corner.rpt openroad -exit -no_init scripts/clock_skew.tcl \
+	    > $(CHECKS_BUILD)/skew/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  name=$${mode}_$$corner; report=$(CHECKS_BUILD)/skew/$$name.rpt; \
+	  if [ ! -s $$report ]; then grep -E '^(Error|\[ERROR)' $(CHECKS_BUILD)/skew/$$name.log; \
+	    echo "clock skew $$mode $$corner: FAIL: no report, see $(CHECKS_BUILD)/skew/$$name.log"; failed=1; continue; fi; \
 	  cat $$report >> $(CHECKS_BUILD)/skew/clock_skew.rpt; echo >> $(CHECKS_BUILD)/skew/clock_skew.rpt; \
-	  grep '^fault:' $$report; tail -1 $$report; tail -1 $$report | grep -q ": PASS:" || failed=1; \
-	done; exit $$failed
+	  grep '^fault:' $$report | head -5; tail -1 $$report; tail -1 $$report | grep -q ": PASS:" || failed=1; \
+	done; done; exit $$failed
 
 SKEW_BAD = tests/cases/clock_skew_bad
 clock-skew-bad: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v
 	@mkdir -p $(CHECKS_BUILD)/skew_bad
 	@rm -f $(CHECKS_BUILD)/skew_bad/slow.rpt
-	@env $(CHECK_SKEW_INPUTS) CHECK_SDC=$(SKEW_BAD)/tight_slew.sdc CHECK_CORNER=slow CHECK_REPORT=$(CHECKS_BUILD)/skew_bad/slow.rpt \
+	@env $(CHECK_SKEW_INPUTS) CHECK_SDC=$(SKEW_BAD)/tight_slew.sdc CHECK_MODE=func CHECK_CORNER=slow CHECK_REPORT=$(CHECKS_BUILD)/skew_bad/slow.rpt \
 	  openroad -exit -no_init scripts/clock_skew.tcl > $(CHECKS_BUILD)/skew_bad/slow.log 2>&1 \
 	  || { echo "clock skew on its bad case: the timer stopped, see $(CHECKS_BUILD)/skew_bad/slow.log"; exit 1; }
 	@if tail -1 $(CHECKS_BUILD)/skew_bad/slow.rpt | grep -q ": FAIL:"; then (exit 1); else (exit 0); fi; \

@@ -1,7 +1,8 @@
-# Clock insertion delay, skew and clock-pin slew of the final layout at one corner
+# Clock insertion delay, skew and clock-tree slew of the final layout in one mode at one corner
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set corner $env(CHECK_CORNER)
+set mode $env(CHECK_MODE)
 set report_file $env(CHECK_REPORT)
 set macro_masters {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64 fakeregfile_128x64}
 set_thread_count [expr {[info exists env(CHECK_THREADS)] ? $env(CHECK_THREADS) : 4}]
@@ -141,25 +142,44 @@ if {![llength $slews]} { error "no clock network pin found" }
 set slews [lsort -real -decreasing -index 0 $slews]
 lassign [lindex $slews 0] worst_slew worst_slew_pin
 
-# a clock slew limit from the constraints, if they set one
-set slew_limit ""
-set sdc_file [open $env(CHECK_SDC)]
-set sdc_text [read $sdc_file]
-close $sdc_file
-foreach line [split $sdc_text "\n"] {
-  if {[regexp {^\s*set_max_transition\s+(?:-clock_path\s+)?([0-9.]+)} $line -> value]} { set slew_limit $value }
+# The clock-path transition limit is the last one that the constraints set, in the mode's file or a file that
+# it sources; constraints without one fail the check.
+proc clock_path_limit {file_name} {
+  set limit ""
+  set channel [open $file_name]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*source\s+(\S+)} $line -> sourced] && [file exists $sourced]} {
+      set inner [clock_path_limit $sourced]
+      if {$inner ne ""} { set limit $inner }
+    }
+    if {[regexp {^\s*set_max_transition\s} $line] && [string match "*-clock_path*" $line]} {
+      regsub {\s-clock_path\s} $line " " rest
+      if {![regexp {^\s*set_max_transition\s+([0-9.]+)\s} $rest -> value]} { error "unread limit: $line" }
+      set limit $value
+    }
+  }
+  return $limit
 }
+set slew_limit [clock_path_limit $env(CHECK_SDC)]
 
 # report
 set faults {}
 if {$worst_offset > $bar} {
   lappend faults [format "port register %s is %.1f ps from the mean, beyond %.1f ps" $worst_port $worst_offset $bar]
 }
-if {$slew_limit ne "" && $worst_slew > $slew_limit} {
-  lappend faults [format "clock pin %s has a slew of %.1f ps, above the limit of %s ps" $worst_slew_pin $worst_slew $slew_limit]
+if {$slew_limit eq ""} {
+  lappend faults "the constraints set no clock-path transition limit"
+} else {
+  foreach entry $slews {
+    if {[lindex $entry 0] <= $slew_limit} break
+    lappend faults [format "clock tree pin %s has a slew of %.1f ps, above the limit of %s ps" [lindex $entry 1] \
+      [lindex $entry 0] $slew_limit]
+  }
 }
 set out [open $report_file w]
-puts $out [format "corner %s, clock %s, period %g ps" $corner [get_name $clock] $period]
+puts $out [format "mode %s, corner %s, clock %s, period %g ps" $mode $corner [get_name $clock] $period]
 puts $out [format "flops:          %5d  insertion min %6.1f  max %6.1f  mean %6.1f  skew %5.1f ps" \
   [dict size $flops] $flop_min $flop_max $flop_mean $flop_skew]
 if {[dict size $macros]} {
@@ -170,14 +190,14 @@ if {[dict size $macros]} {
 puts $out [format "port registers: %5d  insertion min %6.1f  max %6.1f  mean %6.1f  skew %5.1f ps" \
   [dict size $port_flops] $port_min $port_max $port_mean $port_skew]
 puts $out [format "port registers: farthest %.1f ps from the flop mean (%s), bar %.1f ps" $worst_offset $worst_port $bar]
-puts $out [format "clock pins:     %5d  worst slew %.1f ps at %s, limit %s" [llength $slews] $worst_slew $worst_slew_pin \
+puts $out [format "clock tree pins: %4d  worst slew %.1f ps at %s, limit %s" [llength $slews] $worst_slew $worst_slew_pin \
   [expr {$slew_limit eq "" ? "none in the constraints" : "$slew_limit ps"}]]
-puts $out "slowest clock pins:"
+puts $out "slowest clock tree pins:"
 foreach entry [lrange $slews 0 9] { puts $out [format "  %6.1f ps  %s" {*}$entry] }
 foreach fault $faults { puts $out "fault: $fault" }
 set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
-puts $out [format "clock skew %s: %s: flop skew %.1f ps, port skew %.1f ps (%.1f from the mean), worst clock slew %.1f ps" \
-  $corner $verdict $flop_skew $port_skew $worst_offset $worst_slew]
+puts $out [format "clock skew %s %s: %s: flop skew %.1f ps, port skew %.1f ps (%.1f from the mean), worst clock slew %.1f ps" \
+  $mode $corner $verdict $flop_skew $port_skew $worst_offset $worst_slew]
 close $out
 
 set all_slews [open [file rootname $report_file].slews w]

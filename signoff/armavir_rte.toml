@@ -48,6 +48,13 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer so that scan controls the reset"
 
+# tester budgets in the shift mode, from the specification's port budgets
+[[timing.port]]
+name = ["scan_*", "in_*", "up_*", "lane*", "ack*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [power]
 mode = "func"
 
