@@ -31,9 +31,11 @@ ci: signoff-sources model-test placed floorplan-check floorplan-check-bad equiv-
 test: ci
 
 # The whole sign-off, from a clean checkout to GDS. own-checks comes from scripts/checks.mk, the project's own
-# checks on the final layout; without it this target stops rather than skip them.
-signoff: final floorplan-check own-checks
-	signoff run $(CONFIG)
+# checks on the final layout; without it this target stops rather than skip them. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: final views floorplan-check own-checks sim-latency-routed
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/armavir_rte build/signoff build/sim

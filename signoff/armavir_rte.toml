@@ -112,3 +112,12 @@ fails = "bench:run/test=reset"
 name = "timeout_never"
 patch = "tests/faults/timeout_never.patch"
 fails = "bench:run/test=timeout"
+
+# hand-off views committed under views/, each equal to the one that make views builds
+[[rebuilt]]
+committed = "views/armavir_rte.lef"
+built = "build/armavir_rte/views/armavir_rte.lef"
+
+[[rebuilt]]
+committed = "views/armavir_rte_*.lib"
+built = "build/armavir_rte/views/armavir_rte_*.lib"
