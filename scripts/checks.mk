@@ -64,3 +64,30 @@ clock-skew-bad: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v
 # all of the project's own checks and their bad cases
 .PHONY: own-checks
 own-checks: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad clock-skew clock-skew-bad
+
+# Tables of the floorplan record, from the final layout; not a check, so not part of own-checks
+FLOORPLAN_RUN ?= r10
+.PHONY: floorplan-tables floorplan-tables-bad
+floorplan-tables: $(FLOW_BUILD)/final/final.def
+	$(PYTHON) scripts/floorplan_tables.py --def $(FLOW_BUILD)/final/final.def --settings flow/settings.tcl \
+	  --run $(FLOORPLAN_RUN) --output doc/floorplan_tables.rst
+
+TABLES_BAD = tests/cases/floorplan_tables_bad
+floorplan-tables-bad:
+	@mkdir -p $(CHECKS_BUILD)/floorplan_tables
+	@$(PYTHON) scripts/floorplan_tables.py --def $(TABLES_BAD)/layout.def --settings flow/settings.tcl \
+	  --output $(CHECKS_BUILD)/floorplan_tables/bad.rst > $(CHECKS_BUILD)/floorplan_tables/bad.log 2>&1; \
+	  $(call check_expect_failure,$(CHECKS_BUILD)/floorplan_tables/bad.log,floorplan tables,$(TABLES_BAD))
+
+# Interface figures of the SS model beside those of the routed layout, at each interface's worst pin; a report,
+# so not part of own-checks
+PORTS_WORK = $(FLOW_VIEWS)/work
+.PHONY: views-ports
+views-ports: $(FLOW_VIEWS)/$(DESIGN)_SS.lib $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.spef
+	@mkdir -p $(PORTS_WORK) && rm -f $(PORTS_WORK)/ports_layout.txt
+	@PORTS_DEF=$(FLOW_BUILD)/final/final.def PORTS_SPEF=$(FLOW_BUILD)/final/final.spef PORTS_SDC=$(FLOW_FUNC_SDC) \
+	  PORTS_WORK=$(PORTS_WORK) PORTS_OUT=$(PORTS_WORK)/ports_layout.txt \
+	  openroad -exit -no_init scripts/view_ports.tcl > $(PORTS_WORK)/ports.log 2>&1 \
+	  || { tail -20 $(PORTS_WORK)/ports.log; exit 1; }
+	@$(PYTHON) scripts/view_ports.py --liberty $(FLOW_VIEWS)/$(DESIGN)_SS.lib --layout $(PORTS_WORK)/ports_layout.txt \
+	  --constraints $(FLOW_FUNC_SDC) --output $(FLOW_VIEWS)/ports.txt

@@ -1,0 +1,252 @@
+armavir-rte integration notes
+=============================
+
+armavir-rte is one flat hard block, and the chip places two of them, one for each network port. Each
+instance takes segment descriptors from its port's collective engine on the west edge, sends lane
+descriptors east to the transmit scheduler across the die, takes child acks from the four receive pipelines
+on the south edge and returns cumulative acks to the engine on the west edge. Clock, reset and test pins sit
+on the north edge. Ports, packets and registers are in :doc:`interface`, the design and its budgets in
+:doc:`spec`, and the floorplan in :doc:`floorplan`.
+
+Every figure below names the run that gave it. Run r10 is the final layout of the current floorplan, and
+run r06 is the older layout of commit af401f3. Figures that rest on the typical-only macro views are marked
+as estimates.
+
+Neighbours and pins
+-------------------
+
+=================================  ======  ==============================  ===========  ===========
+Interface                          Edge    Neighbour                       Budget       Block
+=================================  ======  ==============================  ===========  ===========
+``in_*``, ``up_*``                 west    collective engine, beside it    400 ps       600 ps
+``laneN_*``                        east    transmit scheduler, across die  550 ps       450 ps
+``ackN_*``                         south   receive pipelines               500 ps       500 ps
+``clk``, ``rst_n``                 north   chip clock and reset
+``scan_*``, ``scan_en``,           north   chip test access                3,000 ps     7,000 ps
+``test_mode``                                                              (shift)      (shift)
+=================================  ======  ==============================  ===========  ===========
+
+The budget is the time outside the block, in the neighbour and the wire, and it applies to the handshake
+signal running the other way too. Every input is registered in the block's first stage and every output
+comes from a register, so the block keeps the rest of the cycle (the Block column) for its own part of each
+port path. Ports are timed with a ``BUFx4_ASAP7_75t_L`` driving every input and loads of 5 fF on the west and south
+outputs and 10 fF on the lanes. The stretch and layers of each pin group are in :doc:`floorplan`, and
+``flow/pin_order.txt`` gives the place of every pin.
+
+The chip's wires cannot cross the block. Its abstract view blocks M1 to M9 over the whole outline, because
+the block uses every one of them (cells and signals on M1 to M7, the grid up to M9).
+
+Mirrored instance
+~~~~~~~~~~~~~~~~~
+
+The budgets are given per interface and assume the neighbours on the sides that :doc:`spec` names. A
+mirrored copy moves the pins with it. Mirrored about the vertical axis (MY), its ``in_*`` and ``up_*`` pins
+face east and its lanes face west, and the bit order along the north and south edges is reversed. Mirrored
+about the horizontal axis (MX), its acks face north, its clock, reset and scan pins face south, and the bit
+order along the west and east edges is reversed. The block itself does not change, so its own share of each
+port path, its timing views and its macro orientations (R0, MY, MX and R180 all stay legal) are the same.
+
+The budgets therefore hold for a mirrored copy only when its neighbours are mirrored with it, for example
+the second port's engine to the east of an MY copy. If a neighbour stays on its original side, its wires
+must go around the block, and that delay comes out of the neighbour's budget. Such a placement needs
+new budgets, agreed per interface, or a copy of the block laid out with its pins on the other side, which
+is a new layout and not a mirror.
+
+Clock
+-----
+
+There is one clock, ``clk``, at 1 GHz in normal operation and 100 MHz in scan test. Its pin is on the north
+edge. The block's tree is balanced from that pin to every register and macro clock pin. The port budgets
+count from the mean clock arrival at the block's registers, so for tree balancing the chip should treat the
+``clk`` pin as a sink whose insertion delay is that mean.
+
+Clock tree of run r10 at the registers on port paths (3,589 of them), func mode, in ps. The shift mode uses
+the same tree and gives the same figures. Source: the project's skew check on run r10
+(``build/checks/skew/func_*.rpt`` and ``shift_*.rpt`` of ``make clock-skew``).
+
+==========================================  ======  ======  ======
+Figure                                      SS      TT      FF
+==========================================  ======  ======  ======
+insertion delay, earliest port register     220.5   162.0   129.1
+insertion delay, latest port register       248.4   181.8   144.5
+insertion delay, mean of port registers     238.8   175.1   138.9
+skew between port registers                 27.9    19.8    15.4
+port register farthest from the flop mean   15.4    11.0    8.3
+skew over all 12,442 flops                  29.7    20.8    17.5
+worst transition at a clock tree pin        56.6    46.2    42.8
+==========================================  ======  ======  ======
+
+Sign-off's timing run on the same layout (``build/signoff/timing/report.json`` of run r10) puts the mean
+arrival that the budgets count from at 235.8, 173.1 and 137.7 ps at SS, TT and FF. The constraints
+hold every pin of the tree to a transition of 65 ps in both modes (``set_max_transition -clock_path``), and
+sign-off's bar is 60 ps at the clock pins at TT, where run r10 has 34.4 ps. These figures assume ``clk``
+driven by a ``BUFx4_ASAP7_75t_L``, like every input, and a slower edge at the pin adds to the insertion
+delay.
+
+Port budgets
+------------
+
+Every interface meets its budget. The table gives the worst slack of each interface's port paths in run
+r10, func mode, in ps, with setup at SS and hold at FF, the worse of the two hold corners. Source: an
+OpenROAD timer session on the final DEF and SPEF of run r10 with ``constraints/armavir_rte_func.sdc``, one
+search for the inputs and one for the outputs of each interface.
+
+=============  ========  ============  ===========  =============================================
+Interface      Budget    Setup, SS     Hold, FF     Worst setup path
+=============  ========  ============  ===========  =============================================
+west, in       400       +68.1         +14.5        ``up_ready`` to retire state (``oldest``)
+west, out      400       +146.3        +55.6        reset synchronizer to ``in_ready``
+east, in       550       +70.9         +21.4        ``lane1_ready`` to a lane buffer clock gate
+east, out      550       +106.1        +43.4        reset synchronizer to ``lane1_valid``
+south, in      500       +120.4        +10.9        ``ack3_valid`` to an ack port clock gate
+south, out     500       +120.0        +75.9        reset synchronizer to ``ack1_ready``
+=============  ========  ============  ===========  =============================================
+
+Over the whole block, sign-off's timing run of run r10 gives a worst setup slack of +57.6 ps at SS (the
+count bank 6 read into A4, an estimate, because it runs through a macro) and a worst hold slack of +9.5 ps
+at FF in func mode. The port registers sit within 15.4 ps of the flops' mean clock arrival at SS (the
+project's limit is 50 ps), so a neighbour that times its side against that mean sees every port register
+close to it.
+
+Reset
+-----
+
+``rst_n`` is active low. It is asserted asynchronously and released through a two-flop synchronizer, after
+which a registered tree of two stages resets the rest of the block synchronously. It must stay low for at
+least 8 rising edges of ``clk`` with the clock running. ``test_mode`` high bypasses the synchronizer, so the
+tester drives the reset directly during scan test.
+
+========================================  ==================================================================
+Port                                      In reset
+========================================  ==================================================================
+``in_ready``, ``ackN_ready``              low from the moment ``rst_n`` falls, and at power-up before the
+                                          clock runs; high again after the fifth edge that follows the
+                                          release, so the first transfer can happen at the sixth
+``up_valid``, ``laneN_valid``             low from the moment ``rst_n`` falls, and at power-up
+``up_data``, ``laneN_data``               not defined while the valid is low
+every input                               no transfer, since every valid and ready output is low
+========================================  ==================================================================
+
+``rst_n`` reaches the valid and ready outputs through gates, without a clock edge, so a glitch on
+``rst_n`` drops them at once. A valid that is high when ``rst_n`` falls goes low without a transfer, so the
+neighbours should be reset together with the block. The constraints bound every path from ``rst_n`` at
+1,000 ps in func mode, the neighbour's budget included for a path to an output (slack +156.7 ps at SS to
+``lane1_valid`` in sign-off's timing run of run r10, ``timing/func/SS/setup.rpt``), and at 7,000 ps in the
+shift mode. There is no hold check on ``rst_n``.
+
+A reset disables every context, clears every count, flag and counter and sets TIMEOUT to 4096. The SRAMs are
+not reset, so the engine must configure each context again. It must also pick first sequence numbers far
+from those used before the reset (:doc:`spec`, section "Sequence numbers after a reset"), so that no late
+ack matches a new segment.
+
+Scan
+----
+
+Every flop but the two synchronizer flops is a scan flop, stitched into 16 chains from ``scan_in[i]`` to
+``scan_out[i]``. In run r10 the chains hold 12,440 flops. Chains 0 to 7 have 778 flops and chains 8 to 15
+have 777, and chains 8 to 15 invert the data once on the way, so their bits come out inverted. Loading a
+pattern therefore takes 778 shift cycles, 7.78 us at 100 MHz. Source: ``scripts/scan_chains.py`` on the
+routed netlist of run r10 (the chain table that ``make scan-shift`` writes).
+
+``test_mode`` must be high for the whole scan test. ``scan_en`` is high to shift and low to capture, and it
+is also the test enable of every clock gate, so every register is clocked while shifting. Shift and capture
+both run at 100 MHz.
+
+``constraints/armavir_rte_shift.sdc`` times every port against ``clk`` for the tester, with 3,000 ps outside
+the block at each end of the 10 ns cycle: ``scan_en``, ``scan_in`` and ``scan_out``, and, for the capture
+cycle, every functional port. The minimum delays are 0, so hold is checked at every input and output. The
+derivation is in :doc:`spec`, section "Port budgets".
+
+====================================  ==========  ==========  ==========
+Figure, shift mode, run r10            SS          TT          FF
+====================================  ==========  ==========  ==========
+setup slack, worst register            +5,704 ps   +6,102 ps   +6,291 ps
+setup slack, worst output              +3,603 ps   +3,722 ps   +3,790 ps
+hold slack                             -18.9 ps    -15.7 ps    -15.0 ps
+endpoints that miss hold               8           8           9
+====================================  ==========  ==========  ==========
+
+Source: sign-off's timing run of run r10 (``report.json`` and ``timing/shift/*/hold.rpt``). Hold is
+**not met** in the shift mode. Every miss is the path from a ``scan_in`` pin to the first flop of its chain
+(the worst is ``scan_in[15]``), which is too short for a minimum input delay of 0. Until the layout adds
+delay on these paths, ``scan_in`` must change no earlier than 19 ps after the clock edge at the block's
+registers, and not at the edge as the constraints assume.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, VDD and VSS alternating, running the full height of the core
+(:doc:`floorplan`, table "Supply pins"). The drop figures below assume that the chip feeds every strap.
+
+=================================  =======================  ================================================
+Figure                             Value                    Source
+=================================  =======================  ================================================
+power on the workload, TT          111.3 mW (estimate)      run r06, ``runs/r06_signoff_open.rst``
+static drop, VDD                   1.01% (7.04 mV)          run r06, ``runs/r06_signoff_open.rst`` and
+                                                            ``runs/r05_power_grid.rst``
+static drop, VSS                   0.92% (6.45 mV)          same
+limit, each rail                   2% of the supply         :doc:`spec`, section Floorplan
+=================================  =======================  ================================================
+
+Run r06 is an older layout than run r10. Both figures come from a diagnostic run and not from sign-off's
+power and IR checks, which stopped on a locked macro power entry at the time (README, section Status). The
+power is an estimate because the macro views are typical only, and the macros draw about 96 of the 111 mW.
+The drop is the block's own, fed at its M9 straps. The chip adds its own grid, bump and package drop on top, so the
+block's share of the chip's 2% is still to be agreed. On the closing layout both figures come from the
+power and IR checks of the whole sign-off (``make signoff``).
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final layout (``make final``) into ``build/armavir_rte/views/``.
+``flow/views.tcl`` writes the abstract view and the timing models. The rest are copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - View
+     - File
+     - Built by
+   * - layout
+     - ``armavir_rte.gds``
+     - the final DEF streamed by KLayout with the cells' layouts; the SRAM cells are empty, because the
+       kit's fakeram views ship no layout
+   * - abstract
+     - ``armavir_rte.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, so every layer the block uses is blocked over the whole
+       outline
+   * - timing, SS, TT and FF
+     - ``armavir_rte_SS.lib``, ``armavir_rte_TT.lib``, ``armavir_rte_FF.lib``
+     - ``write_timing_model`` in one session per corner, from the func constraints without
+       ``set_driving_cell``, on the propagated tree and the corner's SPEF (estimates)
+   * - netlist
+     - ``armavir_rte.v``
+     - copy of the routed netlist, scan chains and hold buffers included
+   * - parasitics, SS, TT and FF
+     - ``armavir_rte_SS.spef``, ``armavir_rte_TT.spef``, ``armavir_rte_FF.spef``
+     - extraction with the kit's rules; ASAP7 has one rule set, so the three files differ only in name
+   * - constraints, func and shift
+     - ``armavir_rte_func.sdc``, ``armavir_rte_shift.sdc``
+     - copies of ``constraints/``
+
+The timing models cover the func mode only. The constraints set the port budgets with ``at_mean_arrival``
+from the sign-off helper (``/opt/signoff/sdc.tcl``), which the chip's timer needs as well, or the budgets
+must be restated against the clock with the block's mean insertion delay added.
+
+Known limits
+------------
+
+* The block is not signed off. In run r10, hold in the shift mode misses at the scan inputs (above), and the
+  power and IR checks stay open (run r06).
+* Every macro timing and power figure is an estimate, because the macros have typical views only (0.7 V,
+  25 C). The constraints derate the macros by 10% to cover this.
+* The static drop is the block's own, and its share of the chip's 2% is to be agreed.
+* With TIMEOUT 0 a child that never acks holds the ingress stream of every context, together with the
+  DISABLE and FLUSH that would clear it (DR-19 in :doc:`design_review`). The engine must then never let a
+  child fail silently. TIMEOUT is 4096 cycles after reset.
+* The ack latency bound of 6 cycles holds only when a bank's acks do not compete with issue writes in every
+  cycle (:doc:`interface`, section "Requests that meet").
+* The mutation run leaves mutants alive that change only the power of idle macro ports (README, section
+  Status).
+* The GDS has empty SRAM cells, so the chip must merge the macro layouts from wherever it takes them.
