@@ -75,7 +75,7 @@ floorplan-tables: $(FLOW_BUILD)/final/final.def
 TABLES_BAD = tests/cases/floorplan_tables_bad
 floorplan-tables-bad:
 	@mkdir -p $(CHECKS_BUILD)/floorplan_tables
-	@$(PYTHON) scripts/floorplan_tables.py --def $(TABLES_BAD)/layout.def --settings flow/settings.tcl \
+	@$(PYTHON) scripts/floorplan_tables.py --def $(TABLES_BAD)/layout.def --settings flow/settings.tcl --run bad \
 	  --output $(CHECKS_BUILD)/floorplan_tables/bad.rst > $(CHECKS_BUILD)/floorplan_tables/bad.log 2>&1; \
 	  $(call check_expect_failure,$(CHECKS_BUILD)/floorplan_tables/bad.log,floorplan tables,$(TABLES_BAD))
 
