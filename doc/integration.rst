@@ -8,9 +8,9 @@ on the south edge and returns cumulative acks to the engine on the west edge. Cl
 on the north edge. Ports, packets and registers are in :doc:`interface`, the design and its budgets in
 :doc:`spec`, and the floorplan in :doc:`floorplan`.
 
-Every figure below names the run that gave it. Run r10 is the final layout of the current floorplan, and
-run r06 is the older layout of commit af401f3. Figures that rest on the typical-only macro views are marked
-as estimates.
+Every figure below names the run that gave it. Run r10 is the whole sign-off of the closing layout
+(``runs/r10_closing_signoff.rst``). Figures that rest on the typical-only macro views are marked as
+estimates.
 
 Neighbours and pins
 -------------------
@@ -87,22 +87,22 @@ Port budgets
 ------------
 
 Every interface meets its budget. The table gives the worst slack of each interface's port paths in run
-r10, func mode, in ps, with setup at SS and hold at FF, the worse of the two hold corners. Source: an
-OpenROAD timer session on the final DEF and SPEF of run r10 with ``constraints/armavir_rte_func.sdc``, one
-search for the inputs and one for the outputs of each interface.
+r10, func mode, in ps, with setup at SS and hold at FF, the worse of the two hold corners. Source:
+``make port-slack``, a timer session on the final layout with sign-off's parasitics of run r10 and
+``constraints/armavir_rte_func.sdc``, one search for the inputs and one for the outputs of each interface.
 
 =============  ========  ============  ===========  =============================================
 Interface      Budget    Setup, SS     Hold, FF     Worst setup path
 =============  ========  ============  ===========  =============================================
-west, in       400       +68.1         +14.5        ``up_ready`` to retire state (``oldest``)
-west, out      400       +146.3        +55.6        reset synchronizer to ``in_ready``
-east, in       550       +70.9         +21.4        ``lane1_ready`` to a lane buffer clock gate
-east, out      550       +106.1        +43.4        reset synchronizer to ``lane1_valid``
-south, in      500       +120.4        +10.9        ``ack3_valid`` to an ack port clock gate
-south, out     500       +120.0        +75.9        reset synchronizer to ``ack1_ready``
+west, in       400       +79.8         +13.0        ``up_ready`` to retire state (``oldest``)
+west, out      400       +147.1        +55.5        reset synchronizer to ``in_ready``
+east, in       550       +68.1         +21.1        ``lane1_ready`` to a lane buffer clock gate
+east, out      550       +102.8        +43.5        reset synchronizer to ``lane1_valid``
+south, in      500       +122.9        +10.2        ``ack3_valid`` to an ack port clock gate
+south, out     500       +115.7        +75.7        reset synchronizer to ``ack1_ready``
 =============  ========  ============  ===========  =============================================
 
-Over the whole block, sign-off's timing run of run r10 gives a worst setup slack of +57.6 ps at SS (the
+Over the whole block, sign-off's timing in run r10 gives a worst setup slack of +57.6 ps at SS (the
 count bank 6 read into A4, an estimate, because it runs through a macro) and a worst hold slack of +9.5 ps
 at FF in func mode. The port registers sit within 15.4 ps of the flops' mean clock arrival at SS (the
 project's limit is 50 ps), so a neighbour that times its side against that mean sees every port register
@@ -130,9 +130,8 @@ every input                               no transfer, since every valid and rea
 ``rst_n`` reaches the valid and ready outputs through gates, without a clock edge, so a glitch on
 ``rst_n`` drops them at once. A valid that is high when ``rst_n`` falls goes low without a transfer, so the
 neighbours should be reset together with the block. The constraints bound every path from ``rst_n`` at
-1,000 ps in func mode, the neighbour's budget included for a path to an output (slack +156.7 ps at SS to
-``lane1_valid`` in sign-off's timing run of run r10, ``timing/func/SS/setup.rpt``), and at 7,000 ps in the
-shift mode. There is no hold check on ``rst_n``.
+1,000 ps in func mode, the neighbour's budget included for a path to an output (slack +102.8 ps at SS to
+``lane1_valid`` in sign-off's timing of run r10), and at 7,000 ps in the shift mode. There is no hold check on ``rst_n``.
 
 A reset disables every context, clears every count, flag and counter and sets TIMEOUT to 4096. The SRAMs are
 not reset, so the engine must configure each context again. It must also pick first sequence numbers far
@@ -160,17 +159,15 @@ derivation is in :doc:`spec`, section "Port budgets".
 ====================================  ==========  ==========  ==========
 Figure, shift mode, run r10            SS          TT          FF
 ====================================  ==========  ==========  ==========
-setup slack, worst register            +5,704 ps   +6,102 ps   +6,291 ps
+setup slack, worst register            +5,706 ps   +6,102 ps   +6,291 ps
 setup slack, worst output              +3,603 ps   +3,722 ps   +3,790 ps
-hold slack                             -18.9 ps    -15.7 ps    -15.0 ps
-endpoints that miss hold               8           8           9
+hold slack, worst endpoint             +19.1 ps    +14.0 ps    +9.5 ps
 ====================================  ==========  ==========  ==========
 
-Source: sign-off's timing run of run r10 (``report.json`` and ``timing/shift/*/hold.rpt``). Hold is
-**not met** in the shift mode. Every miss is the path from a ``scan_in`` pin to the first flop of its chain
-(the worst is ``scan_in[15]``), which is too short for a minimum input delay of 0. Until the layout adds
-delay on these paths, ``scan_in`` must change no earlier than 19 ps after the clock edge at the block's
-registers, and not at the edge as the constraints assume.
+Source: sign-off's timing in run r10 (``report.json``). The worst setup paths start at ``scan_en`` and end at a
+clock gate's test enable. The scan inputs reach the first flop of each chain through a delay cell that the
+ECO puts in their port buffers' place, because through a plain buffer that path missed hold by up to 19 ps
+(``runs/r08_shift_mode.rst``); it now has +60.2 ps at SS and +25.1 ps at FF.
 
 Power
 -----
@@ -178,22 +175,19 @@ Power
 The supply pins are the block's M9 straps, VDD and VSS alternating, running the full height of the core
 (:doc:`floorplan`, table "Supply pins"). The drop figures below assume that the chip feeds every strap.
 
-=================================  =======================  ================================================
-Figure                             Value                    Source
-=================================  =======================  ================================================
-power on the workload, TT          111.3 mW (estimate)      run r06, ``runs/r06_signoff_open.rst``
-static drop, VDD                   1.01% (7.04 mV)          run r06, ``runs/r06_signoff_open.rst`` and
-                                                            ``runs/r05_power_grid.rst``
-static drop, VSS                   0.92% (6.45 mV)          same
-limit, each rail                   2% of the supply         :doc:`spec`, section Floorplan
-=================================  =======================  ================================================
+=================================  ===============================================
+Figure, run r10                    Value
+=================================  ===============================================
+power on the workload, TT          110.8 mW (estimate)
+of which macros                    96.4 mW, 52.0 of it the full-load allowance
+static drop, VDD                   0.97% (6.81 mV), at child bank 4
+static drop, VSS                   0.92% (6.45 mV), at child bank 3
+limit, each rail                   2% of the supply
+=================================  ===============================================
 
-Run r06 is an older layout than run r10. Both figures come from a diagnostic run and not from sign-off's
-power and IR checks, which stopped on a locked macro power entry at the time (README, section Status). The
-power is an estimate because the macro views are typical only, and the macros draw about 96 of the 111 mW.
-The drop is the block's own, fed at its M9 straps. The chip adds its own grid, bump and package drop on top, so the
-block's share of the chip's 2% is still to be agreed. On the closing layout both figures come from the
-power and IR checks of the whole sign-off (``make signoff``).
+Both figures come from sign-off's power and IR checks in run r10. The power is an estimate because the
+macro views are typical only. The drop is the block's own, fed at all of its M9 straps. The chip adds its
+own grid, bump and package drop on top, so the block's share of the chip's 2% is still to be agreed.
 
 Hand-off views
 --------------
@@ -237,8 +231,6 @@ must be restated against the clock with the block's mean insertion delay added.
 Known limits
 ------------
 
-* The block is not signed off. In run r10, hold in the shift mode misses at the scan inputs (above), and the
-  power and IR checks stay open (run r06).
 * Every macro timing and power figure is an estimate, because the macros have typical views only (0.7 V,
   25 C). The constraints derate the macros by 10% to cover this.
 * The static drop is the block's own, and its share of the chip's 2% is to be agreed.
@@ -247,6 +239,7 @@ Known limits
   child fail silently. TIMEOUT is 4096 cycles after reset.
 * The ack latency bound of 6 cycles holds only when a bank's acks do not compete with issue writes in every
   cycle (:doc:`interface`, section "Requests that meet").
-* The mutation run leaves mutants alive that change only the power of idle macro ports (README, section
-  Status).
+* Global routing of the closing layout ends without overflow, but its tightest spots (the context table's
+  pin edge, over count bank 1, the west band) come to about 99% of what detailed routing can fill
+  (``runs/r07_global_route.rst``). A change ahead of global routing should be judged there first.
 * The GDS has empty SRAM cells, so the chip must merge the macro layouts from wherever it takes them.

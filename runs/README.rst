@@ -15,6 +15,9 @@ r03    db26021     whole sign-off          +27.5      0      +7.4       81      
 r04    6a8ec3b     power and IR (diag.)    n/a        n/a    n/a        n/a       n/a    9,570       ``r04_power_ir.rst``
 r05    af401f3     power and IR (diag.)    +49.7      0      +10.0      99        0      9,586       ``r05_power_grid.rst``
 r06    af401f3     whole sign-off          +57.3      0      +9.2       99        0      9,586       ``r06_signoff_open.rst``
+r07    5eab778     global route            +39.0      0      +10.0      0         n/a    9,626       ``r07_global_route.rst``
+r08    8deca96     sign-off timing         +57.6      0      +9.5       0         n/a    9,515       ``r08_shift_mode.rst``
+r09    8deca96     own clock-tree check    n/a        n/a    n/a        0         n/a    9,515       ``r09_clock_transition.rst``
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run, which ``signoff run --record`` writes, are in ``signoff.csv``.

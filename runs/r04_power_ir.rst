@@ -21,7 +21,9 @@ leakage                     2.4
 total                       111.2
 ==========================  =========
 
-The macro figure holds the 52 mW that the specification adds for full load (3 mW for each of the 16
+The groups overlap: the internal figure holds the macros' own Liberty power, which the macro figure holds
+too, so the total is internal, switching and leakage plus the 52 mW of full-load allowances. The macro
+figure holds the 52 mW that the specification adds for full load (3 mW for each of the 16
 1R1W macros and 2 mW for each of the two tables), so the macros' own Liberty power is about 44 mW with every
 clock pin gated by its access.
 

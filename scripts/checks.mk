@@ -91,3 +91,19 @@ views-ports: $(FLOW_VIEWS)/$(DESIGN)_SS.lib $(FLOW_BUILD)/final/final.def $(FLOW
 	  || { tail -20 $(PORTS_WORK)/ports.log; exit 1; }
 	@$(PYTHON) scripts/view_ports.py --liberty $(FLOW_VIEWS)/$(DESIGN)_SS.lib --layout $(PORTS_WORK)/ports_layout.txt \
 	  --constraints $(FLOW_FUNC_SDC) --output $(FLOW_VIEWS)/ports.txt
+
+# Worst slack of each interface's port paths at SS and FF, on the final layout with the parasitics of the last
+# whole sign-off; a report for the integration notes, so not part of own-checks
+PORT_SLACK_SPEF ?= build/signoff/armavir_rte/parasitics
+.PHONY: port-slack
+port-slack: $(FLOW_BUILD)/final/final.def
+	@mkdir -p $(CHECKS_BUILD)/ports
+	@for corner in slow fast; do \
+	  spef=$(PORT_SLACK_SPEF)/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	  [ -s $$spef ] || { echo "port slack: no $$spef; run make signoff first"; exit 1; }; \
+	  CHECK_CORNER=$$corner CHECK_DEF=$(FLOW_BUILD)/final/final.def CHECK_SPEF=$$spef CHECK_SDC=$(FLOW_FUNC_SDC) \
+	    openroad -exit -no_init scripts/port_slack.tcl > $(CHECKS_BUILD)/ports/$$corner.log 2>&1 & \
+	done; wait
+	@for corner in slow fast; do \
+	  grep -q '^port slack' $(CHECKS_BUILD)/ports/$$corner.log || { tail -5 $(CHECKS_BUILD)/ports/$$corner.log; exit 1; }; \
+	  grep '^port slack' $(CHECKS_BUILD)/ports/$$corner.log; done
