@@ -224,7 +224,11 @@ Hand-off views
      - ``armavir_rte_func.sdc``, ``armavir_rte_shift.sdc``
      - copies of ``constraints/``
 
-The timing models cover the func mode only. The constraints set the port budgets with ``at_mean_arrival``
+Against the routed layout at SS (``make views-ports``, run r10), the SS model's setup and hold figures agree
+within 0.3 ps at each interface's worst pin, and within 20.4 ps at every input pin (``in_valid`` hold, where
+the model is pessimistic). Its clock-to-output arcs carry no derate, since the chip's timer applies its own;
+with the 5% derates put on them they lie within 6.2 ps of the layout's at every output. The table is in
+``runs/r10_closing_signoff.rst``. The timing models cover the func mode only. The constraints set the port budgets with ``at_mean_arrival``
 from the sign-off helper (``/opt/signoff/sdc.tcl``), which the chip's timer needs as well, or the budgets
 must be restated against the clock with the block's mean insertion delay added.
 

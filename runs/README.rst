@@ -18,6 +18,8 @@ r06    af401f3     whole sign-off          +57.3      0      +9.2       99      
 r07    5eab778     global route            +39.0      0      +10.0      0         n/a    9,626       ``r07_global_route.rst``
 r08    8deca96     sign-off timing         +57.6      0      +9.5       0         n/a    9,515       ``r08_shift_mode.rst``
 r09    8deca96     own clock-tree check    n/a        n/a    n/a        0         n/a    9,515       ``r09_clock_transition.rst``
+r10    e3b74e5     whole sign-off,         +57.6      0      +9.5       0         0      9,515       ``r10_closing_signoff.rst``
+                   release 1.0
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run, which ``signoff run --record`` writes, are in ``signoff.csv``.
