@@ -107,3 +107,26 @@ port-slack: $(FLOW_BUILD)/final/final.def
 	@for corner in slow fast; do \
 	  grep -q '^port slack' $(CHECKS_BUILD)/ports/$$corner.log || { tail -5 $(CHECKS_BUILD)/ports/$$corner.log; exit 1; }; \
 	  grep '^port slack' $(CHECKS_BUILD)/ports/$$corner.log; done
+
+# Hold-repair cells of the final layout by path class and by the stage that put them in, and, with
+# CENSUS_POWER=build/signoff/.../power/instances.tsv, the standard-cell power split; a report, not a check
+CENSUS_POWER ?=
+CENSUS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+.PHONY: hold-census
+hold-census: $(FLOW_BUILD)/final/final.v $(FLOW_BUILD)/cts/cts.odb $(FLOW_BUILD)/grt/grt.odb
+	@mkdir -p $(CHECKS_BUILD)/hold
+	@$(PYTHON) scripts/hold_census.py --netlist $(FLOW_BUILD)/final/final.v --lef $(CENSUS_LEFS) \
+	  --stage cts=$(FLOW_BUILD)/cts/cts.def grt=$(FLOW_BUILD)/grt/grt.def eco=$(FLOW_BUILD)/final/final.def \
+	  $(if $(CENSUS_POWER),--power $(CENSUS_POWER)) --report $(CHECKS_BUILD)/hold/census.txt
+
+# The hold repair's margin, derived from the global route's estimate against the extracted parasitics at FF on
+# the current layout (scripts/hold_margin.py); flow/settings.tcl carries the figure. A report, not a check.
+HOLD_MARGIN_RUN ?= current
+.PHONY: hold-margin
+hold-margin: $(FLOW_BUILD)/grt/grt.odb $(FLOW_BUILD)/fill/fill.odb
+	@mkdir -p $(CHECKS_BUILD)/hold
+	@HOLD_STAGE=grt HOLD_SPEF=$(FLOW_BUILD)/fill/fill.spef HOLD_OUT=$(CHECKS_BUILD)/hold/slacks.txt \
+	  $(PNR_RUN) scripts/hold_margin.tcl > $(CHECKS_BUILD)/hold/margin.log 2>&1 || { tail -20 $(CHECKS_BUILD)/hold/margin.log; exit 1; }
+	@$(PYTHON) scripts/hold_margin.py --slacks $(CHECKS_BUILD)/hold/slacks.txt --run $(HOLD_MARGIN_RUN) | tee $(CHECKS_BUILD)/hold/margin.txt
