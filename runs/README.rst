@@ -20,6 +20,7 @@ r08    8deca96     sign-off timing         +57.6      0      +9.5       0       
 r09    8deca96     own clock-tree check    n/a        n/a    n/a        0         n/a    9,515       ``r09_clock_transition.rst``
 r10    e3b74e5     whole sign-off,         +57.6      0      +9.5       0         0      9,515       ``r10_closing_signoff.rst``
                    release 1.0
+r11    90d7852     census of r10's layout  n/a        n/a    n/a        0         n/a    9,515       ``r11_hold_census.rst``
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run, which ``signoff run --record`` writes, are in ``signoff.csv``.
