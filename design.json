@@ -73,8 +73,7 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram7_64x28",
-    "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

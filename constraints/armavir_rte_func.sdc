@@ -19,7 +19,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The macros have typical views only, so their delays get 10% either way.
-set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28 */fakeregfile_64x64 */fakeregfile_128x64}]
+set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 

@@ -6,7 +6,7 @@ set design armavir_rte
 set platform $env(FLOW_HOME)/platforms/asap7
 set build $env(FLOW_BUILD)
 set constraints $env(FLOW_SDC)
-set macro_masters {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64 fakeregfile_128x64}
+set macro_masters {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
 
 set_thread_count 6
 

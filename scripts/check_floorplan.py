@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-MACROS = ("fakeram7_64x256", "fakeram7_64x28", "fakeregfile_64x64", "fakeregfile_128x64")
+MACROS = ("fakeram7_64x256", "fakeram7_64x28", "fakeregfile_64x64")
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
               "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]

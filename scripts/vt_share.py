@@ -10,7 +10,7 @@ CELL = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", re.M)
 KIT_CELL = re.compile(r"(\w+)_ASAP7_75t_(R|L|SL)$")
 # physical cells that carry no logic: fill, decap and the well taps
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-MACROS = ("fakeram7_64x256", "fakeram7_64x28", "fakeregfile_64x64", "fakeregfile_128x64")
+MACROS = ("fakeram7_64x256", "fakeram7_64x28", "fakeregfile_64x64")
 
 
 class CheckError(Exception):
