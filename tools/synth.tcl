@@ -20,7 +20,7 @@ foreach vt {L SL} {
     $platform/lib/NLDM/asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz \
     $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
 }
-set macros {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64 fakeregfile_128x64}
+set macros {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
 read_liberty {*}$cells
 read_liberty {*}[lmap m $macros { string cat $platform/lib/NLDM/$m.lib }]
 
