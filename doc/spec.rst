@@ -380,10 +380,14 @@ func       1.0 ns       normal operation, ``test_mode`` and ``scan_en`` low
 shift      10 ns        scan test at 100 MHz, ``test_mode`` high, ``scan_en`` high to shift and low to capture
 =========  ===========  =============================================================
 
-Every flop but the two synchronizer flops is a scan flop. They are stitched by placement into 16 chains
-balanced within one flop, from ``scan_in[i]`` to ``scan_out[i]``. The scan ports exist in the RTL with
-``scan_out`` tied low; the chains are stitched after the first global placement. Clock gates take
-``scan_en`` as their test enable, so every register is clocked during shift.
+Every flop but the two synchronizer flops is a scan flop, in 16 chains balanced within one flop, from
+``scan_in[i]`` to ``scan_out[i]``. The scan ports exist in the RTL with ``scan_out`` tied low. The chains
+are first stitched by place after the first global placement, and stitched again along the clock tree once
+it is built: the tree is walked depth first from the clock pin, the flops of one leaf follow each other,
+and a chain passes to a sibling leaf under the same parent before it moves further up the tree. A shift
+path then joins two flops of one leaf, whose clocks share everything but the last wire, so it meets hold
+on the flop's own clock-to-output delay, without hold cells. Clock gates take ``scan_en`` as their test
+enable, so every register is clocked during shift.
 
 The tester runs both shift and capture at 100 MHz, so the shift mode times every path at 10 ns with
 ``scan_en`` free: the shift paths into the scan inputs, the switch of ``scan_en`` through its buffer tree
@@ -417,6 +421,22 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup is clo
 and hold at SS and FF, with 5% OCV on cells and nets. The macro Liberty views are typical only (0.7 V,
 25 C), so the constraints derate the macros by 10% and every macro timing or power figure is an
 estimate. Every macro input needs 50 ps of hold at every corner.
+
+The uncertainty and the OCV stand for the silicon; the layout's hold repair needs a margin of its own
+only for its wire estimate. The repair runs on the estimate after the clock tree and after global
+routing, and once more on extracted parasitics after routing, where it repairs only the endpoints that
+miss. Its margin is therefore how much worse extraction finds the endpoints that the repair works on:
+on the release 1.0 layout (run r11), of the 2,048 endpoints within 15 ps of the hold limit at FF on the
+global route's estimate, extraction found 99% within 2.56 ps of the estimate or better, the worst
+5.33 ps worse. The margin is 2.6 ps, that 99th percentile rounded up to 0.1 ps (``make hold-margin``
+derives it afresh on any layout); the 1% beyond it is left to the repair on extracted parasitics.
+
+Each macro clock pin sits behind its own clock gate, and the gate's clock input is taken two levels up
+the clock tree from where the tree builder balanced it, so the macros are clocked about 30 ps (FF) to
+50 ps (SS) ahead of the registers. Their inputs' 50 ps of hold then costs few delay cells, and their
+read paths, which limit the clock, gain the same time; the write and address paths into the macros have
+the most setup slack of any paths in the block and pay it. A macro input that still misses hold gets one
+delay cell beside its pin, the smallest that meets the margin.
 
 Port budgets
 ~~~~~~~~~~~~

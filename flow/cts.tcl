@@ -6,9 +6,24 @@ load_stage placed {slow fast}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -sink_clustering_enable
+set cluster_options {}
+if {$clock_cluster_size ne ""} { lappend cluster_options -sink_clustering_size $clock_cluster_size }
+if {$clock_cluster_diameter ne ""} { lappend cluster_options -sink_clustering_max_diameter $clock_cluster_diameter }
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$cluster_options
 set_propagated_clock [all_clocks]
+
+# scan chains along the tree, before any repair sees the shift paths
+source [file join [file dirname [info script]] scan_order.tcl]
+scan_order_chains $scan_chains $reports/scan_chains.txt
+
+# macro clocks ahead of the registers'
+source [file join [file dirname [info script]] macro_clocks.tcl]
+advance_macro_clocks $macro_clock_levels $reports/macro_clocks.txt
+
+if {$clock_ndr_spacing ne ""} {
+  create_ndr -name clock_spacing -spacing $clock_ndr_spacing
+  assign_ndr -ndr clock_spacing -all_clocks
+}
 
 # The port budgets count from the mean arrival at the registers, which exists only now.
 set clock_tree_built 1
@@ -17,7 +32,9 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] macro_hold.tcl]
+repair_macro_hold $hold_margin $hold_cells $reports/macro_hold.txt
+if {$cts_hold_repair} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement -verbose
 

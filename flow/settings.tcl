@@ -103,7 +103,22 @@ set scan_band_height 5.4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
-set hold_margin 10
+# sinks and span of the tree's lowest clusters; empty leaves the tree builder's own
+set clock_cluster_size {}
+set clock_cluster_diameter {}
+# spacing of every clock net against its neighbours, as the tree builder's non-default rule takes it; empty keeps
+# the tree builder's own rules
+set clock_ndr_spacing {}
+# price of power in area for placement and repair (percent of area for 1% of power); empty keeps the default
+set area_per_power {}
+# power recovery after the global route's repair: share of paths with slack given for power (0: none), and the
+# setup slack that every path keeps
+set power_recovery 0
+set recovery_setup_margin 10
+set hold_margin 2.6
+set cts_hold_repair 1
+# levels of the clock tree that each macro clock gate moves up, to clock the macros early
+set macro_clock_levels 2
 set setup_margin 0
 set clocked_stages {cts grt route fill}
 

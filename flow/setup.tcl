@@ -197,6 +197,7 @@ proc load_stage {stage {corners {slow}}} {
   if {$stage in $::clocked_stages} { set ::clock_tree_built 1 }
   read_constraints
   if {$stage in $::clocked_stages} { set_propagated_clock [all_clocks] }
+  if {$::area_per_power ne ""} { set_opt_config -area_per_power $::area_per_power }
 }
 
 proc save_stage {stage} {

@@ -1,0 +1,75 @@
+# Macro clocks taken earlier than the registers', once the tree exists: sourced by the clock-tree stage.
+#
+# Every macro clock pin sits behind a clock gate of its own, with a strong buffer between gate and pin for the pin's
+# 25 fF, and the tree builder balances it against the registers. Here the gate's clock input moves up the tree,
+# up to macro_clock_levels levels, each time to the input net of the tree cell that drove it; a cell left without
+# a load goes. The macro then samples its inputs earlier and launches its read data earlier: each input's hold
+# need of 50 ps falls by the time taken out, and the read paths, which limit the clock, gain it; the write and
+# address paths into the macros, which have the most room, pay it.
+
+proc macro_clock_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return NULL
+}
+
+proc macro_clock_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+# The cell whose clock input moves: the macro pin's gate, behind at most one buffer, or the pin itself.
+proc macro_clock_mover {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set driver [macro_clock_driver $net]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} { return [$cell findITerm CLK] }
+    if {![string match BUF* $master] || [macro_clock_loads $net] != 1} break
+    set net [[$cell findITerm A] getNet]
+  }
+  return $iterm
+}
+
+proc advance_macro_clocks {levels report} {
+  set block [ord::get_db_block]
+  set file [open $report w]
+  set moves 0
+  set removed 0
+  set pins 0
+  set macros {}
+  foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      if {![string match *clk [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      incr pins
+      set mover [macro_clock_mover $iterm]
+      set passed {}
+      while {[llength $passed] < $levels} {
+        set net [$mover getNet]
+        set driver [macro_clock_driver $net]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {![string match BUF* $master]} break
+        set parent [[$cell findITerm A] getNet]
+        if {$parent eq "NULL" || [macro_clock_driver $parent] eq "NULL"} break
+        $mover disconnect
+        $mover connect $parent
+        lappend passed "[$cell getName] ($master)"
+        if {![macro_clock_loads $net]} {
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $net
+          incr removed
+        }
+      }
+      incr moves [llength $passed]
+      puts $file "[$inst getName]/[[$iterm getMTerm] getName] by [[$mover getInst] getName]/[[$mover getMTerm] getName]: up [llength $passed]: [join $passed {, }]"
+    }
+  }
+  close $file
+  if {!$pins} { error "macro clocks: no macro clock pin found" }
+  puts "macro clocks: $pins macro clock pins moved up $moves levels in all (at most $levels each); $removed tree buffers left without a load removed"
+}
