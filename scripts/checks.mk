@@ -130,3 +130,18 @@ hold-margin: $(FLOW_BUILD)/grt/grt.odb $(FLOW_BUILD)/fill/fill.odb
 	@HOLD_STAGE=grt HOLD_SPEF=$(FLOW_BUILD)/fill/fill.spef HOLD_OUT=$(CHECKS_BUILD)/hold/slacks.txt \
 	  $(PNR_RUN) scripts/hold_margin.tcl > $(CHECKS_BUILD)/hold/margin.log 2>&1 || { tail -20 $(CHECKS_BUILD)/hold/margin.log; exit 1; }
 	@$(PYTHON) scripts/hold_margin.py --slacks $(CHECKS_BUILD)/hold/slacks.txt --run $(HOLD_MARGIN_RUN) | tee $(CHECKS_BUILD)/hold/margin.txt
+
+# Global-route usage by layer at the three tightest places of the floorplan, on the final placement routed afresh
+# with the flow's track reserve and, as a margin probe, with every layer's reserve GRT_PROBE_POINTS higher;
+# a report, not a check
+GRT_PROBE_POINTS ?= 5
+GRT_RUN ?= current
+.PHONY: grt-usage
+grt-usage: $(FLOW_BUILD)/eco/eco.odb
+	@mkdir -p $(CHECKS_BUILD)/grt
+	@for probe in flow:0 probe:$(GRT_PROBE_POINTS); do name=$${probe%:*}; \
+	  GRT_STAGE=eco GRT_EXTRA=$${probe#*:} GRT_OUT=$(CHECKS_BUILD)/grt/$$name \
+	    $(PNR_RUN) scripts/grt_usage.tcl > $(CHECKS_BUILD)/grt/$$name.log 2>&1 & done; wait
+	@for name in flow probe; do \
+	  $(PYTHON) scripts/grt_usage.py --folder $(CHECKS_BUILD)/grt/$$name --log $(CHECKS_BUILD)/grt/$$name.log \
+	    --label "$(GRT_RUN), $$name reserve" || exit 1; done | tee $(CHECKS_BUILD)/grt/usage.txt
