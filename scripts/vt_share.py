@@ -137,17 +137,19 @@ def main():
     for name, count in counts.items():
         lines.append(f"{name:7}  {count:6}  {100 * count / total:5.1f}%")
     lines.append("")
-    lines.append("layout  core um2   cells um2  taps um2  macros um2  utilization  with taps")
+    # Utilization is one figure: standard cells, taps and macros over the core, fill and decap left out.
+    lines.append("layout  core um2   cells um2  taps um2  macros um2  utilization")
     for name, (area, core, _) in layouts.items():
-        used = area["cells"] + area["macros"]
+        used = area["cells"] + area["taps"] + area["macros"]
         lines.append(f"{name:6}  {core:8.0f}  {area['cells']:10.0f}  {area['taps']:8.0f}  {area['macros']:10.0f}  "
-                     f"{100 * used / core:10.1f}%  {100 * (used + area['taps']) / core:8.1f}%")
+                     f"{100 * used / core:10.1f}%")
     verdict_ok = share <= args.max_slvt
     final_area, final_core, _ = layouts["final"]
     placed_area, placed_core, _ = layouts["placed"]
-    summary = (f"SLVT {100 * share:.1f}% of {total} cells (limit {100 * args.max_slvt:.0f}%), utilization placed "
-               f"{100 * (placed_area['cells'] + placed_area['macros']) / placed_core:.1f}% and final "
-               f"{100 * (final_area['cells'] + final_area['macros']) / final_core:.1f}%")
+    summary = (f"SLVT {100 * share:.1f}% of {total} cells (limit {100 * args.max_slvt:.0f}%), utilization "
+               f"(cells, taps and macros over the core) placed "
+               f"{100 * (placed_area['cells'] + placed_area['taps'] + placed_area['macros']) / placed_core:.1f}% and final "
+               f"{100 * (final_area['cells'] + final_area['taps'] + final_area['macros']) / final_core:.1f}%")
     lines.append("")
     lines.append(("vt share: PASS: " if verdict_ok else "vt share: FAIL: ") + summary)
     if args.report:
