@@ -41,15 +41,19 @@ registers every flop, hold cells the ``hold*`` cells, logic the rest. In mW.
 ===========  ========  =========  =======  ======
 Group        Internal  Switching  Leakage  Total
 ===========  ========  =========  =======  ======
-clock tree   2.112     2.964      0.012    5.088
+clock tree   2.153     3.054      0.012    5.219
 registers    5.159     0.410      0.036    5.605
 hold cells   0.073     0.095      0.003    0.170
-logic        1.005     2.532      0.053    3.589
+logic        0.963     2.443      0.052    3.459
 total        8.348     6.001      0.104    14.452
 ===========  ========  =========  =======  ======
 
+(The census first missed the buffers between the register files' clock gates and their ``wclk`` and
+``rclk`` pins, and counted them as logic; it now follows every macro clock pin, and the clock tree's
+5.219 mW equals sign-off's own clock figure.)
+
 The macros take 96.4 mW of the 110.8 mW (44.4 mW from their Liberty, 52.0 mW full-load allowance).
-Of the clock tree's 5.09 mW, the part that is never gated (the root down to the 305 register gates, the
+Of the clock tree's 5.22 mW, the part that is never gated (the root down to the 305 register gates, the
 macro gates and the 589 ungated flops) draws 2.59 mW in 251 buffers, 111 of them BUFx12f; the buffers
 behind the gates draw 1.73 mW in 782 buffers; the gates themselves 0.87 mW. 11,853 of the 12,442 flops
 are behind a gate already, so the registers' own 5.6 mW is mostly the flops' clock pins while their gates
@@ -73,5 +77,5 @@ Order of the fixes
    for.
 3. The macros clocked ahead of the registers, with delay cells for what remains: the 1,040 macro cells,
    and time on the read paths, which limit the clock.
-4. The clock tree: it is a third of the standard-cell power, and the hold cells less than 2%, so the
+4. The clock tree: it is over a third of the standard-cell power, and the hold cells less than 2%, so the
    power target rests on the tree, above all on the ungated part.

@@ -283,9 +283,10 @@ def clock_tree_cells(instances, drivers, loads):
     tree = set()
     frontier = []
     for name, (master, pins) in instances.items():
-        for pin in ("CLK", "CLKin", "clk"):
-            if pin in pins:
-                frontier.append(pins[pin])
+        for pin, net in pins.items():
+            # flops' and gates' CLK, the macros' clk, wclk and rclk
+            if pin == "CLK" or (master in MACROS and pin.endswith("clk")):
+                frontier.append(net)
     seen_nets = set()
     while frontier:
         net = frontier.pop()
