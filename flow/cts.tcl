@@ -18,12 +18,7 @@ scan_order_chains $scan_chains $reports/scan_chains.txt
 
 # macro clocks ahead of the registers'
 source [file join [file dirname [info script]] macro_clocks.tcl]
-advance_macro_clocks $macro_clock_levels $reports/macro_clocks.txt
-
-if {$clock_ndr_spacing ne ""} {
-  create_ndr -name clock_spacing -spacing $clock_ndr_spacing
-  assign_ndr -ndr clock_spacing -all_clocks
-}
+advance_macro_clocks $macro_clock_levels $macro_clock_slew $reports/macro_clocks.txt
 
 # The port budgets count from the mean arrival at the registers, which exists only now.
 set clock_tree_built 1

@@ -17,8 +17,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-if {$power_recovery} { repair_timing -recover_power $power_recovery -setup_margin $recovery_setup_margin }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$grt_hold_options
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

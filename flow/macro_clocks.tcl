@@ -2,8 +2,8 @@
 #
 # Every macro clock pin sits behind a clock gate of its own, with a strong buffer between gate and pin for the pin's
 # 25 fF, and the tree builder balances it against the registers. Here the gate's clock input moves up the tree,
-# up to macro_clock_levels levels, each time to the input net of the tree cell that drove it; a cell left without
-# a load goes. The macro then samples its inputs earlier and launches its read data earlier: each input's hold
+# up to macro_clock_levels levels, each time to the input net of the tree cell that drove it, as long as the
+# gate's clock pin keeps a slew within macro_clock_slew on the placement's estimate; a cell left without a load goes. The macro then samples its inputs earlier and launches its read data earlier: each input's hold
 # need of 50 ps falls by the time taken out, and the read paths, which limit the clock, gain it; the write and
 # address paths into the macros, which have the most room, pay it.
 
@@ -33,11 +33,12 @@ proc macro_clock_mover {iterm} {
   return $iterm
 }
 
-proc advance_macro_clocks {levels report} {
+proc advance_macro_clocks {levels slew_limit report} {
   set block [ord::get_db_block]
   set file [open $report w]
   set moves 0
   set removed 0
+  set refused 0
   set pins 0
   set macros {}
   foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
@@ -46,7 +47,9 @@ proc advance_macro_clocks {levels report} {
       if {![string match *clk [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
       incr pins
       set mover [macro_clock_mover $iterm]
+      set mover_name "[[$mover getInst] getName]/[[$mover getMTerm] getName]"
       set passed {}
+      set note ""
       while {[llength $passed] < $levels} {
         set net [$mover getNet]
         set driver [macro_clock_driver $net]
@@ -58,6 +61,16 @@ proc advance_macro_clocks {levels report} {
         if {$parent eq "NULL" || [macro_clock_driver $parent] eq "NULL"} break
         $mover disconnect
         $mover connect $parent
+        # A net higher up spans more of the die: the move stands only if the gate's clock pin keeps its slew.
+        estimate_parasitics -placement
+        set slew [get_property [get_pins $mover_name] slew_max]
+        if {$slew > $slew_limit} {
+          $mover disconnect
+          $mover connect $net
+          set note [format " (a level more gave %.1f ps at the gate)" $slew]
+          incr refused
+          break
+        }
         lappend passed "[$cell getName] ($master)"
         if {![macro_clock_loads $net]} {
           odb::dbInst_destroy $cell
@@ -66,10 +79,11 @@ proc advance_macro_clocks {levels report} {
         }
       }
       incr moves [llength $passed]
-      puts $file "[$inst getName]/[[$iterm getMTerm] getName] by [[$mover getInst] getName]/[[$mover getMTerm] getName]: up [llength $passed]: [join $passed {, }]"
+      puts $file "[$inst getName]/[[$iterm getMTerm] getName] by $mover_name: up [llength $passed]: [join $passed {, }]$note"
     }
   }
   close $file
   if {!$pins} { error "macro clocks: no macro clock pin found" }
-  puts "macro clocks: $pins macro clock pins moved up $moves levels in all (at most $levels each); $removed tree buffers left without a load removed"
+  puts "macro clocks: $pins macro clock pins moved up $moves levels in all (at most $levels each); $refused moves refused\
+    for a slew over $slew_limit ps; $removed tree buffers left without a load removed"
 }

@@ -74,9 +74,10 @@ set scan_balance 1
 set scan_flop_from {DFFHQNx1 DFFHQNx2 DFFHQNx3}
 set scan_flop_to {SDFHx1 SDFHx2 SDFHx3}
 
-# cells kept out of repair: DFFHQx4 has no scan twin, thin and x1p cells crowd the pins;
+# cells kept out of repair: DFFHQx4 has no scan twin, thin and x1p cells crowd the pins, and the DC clock gates
+# draw about 2.5 times the internal energy of the plain ones at every clock edge, open or shut (run r12);
 # the HB delay cells are freed again for hold repair
-set dont_use_cells {*DFFHQx4* *DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
+set dont_use_cells {*ICGx*DC_* *DFFHQx4* *DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
 set port_buffer BUFx2_ASAP7_75t_L
 set scan_in_buffer HB4xp67_ASAP7_75t_L
 # slew and capacitance kept this many percent under the limits, for what extraction adds
@@ -94,31 +95,36 @@ set channel_density 55
 # demand over capacity that routability-driven placement aims at
 set routability_target 0.9
 set signal_layers M2-M7
-set clock_layers M4-M7
+# the clock stays off M4, whose wires have the most capacitance per micron of M4 to M7 (run r12)
+set clock_layers M5-M7
 set top_signal_layer M7
 set reset_sync_flops 2
 set scan_band_height 5.4
 
 # clock tree and repair
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Every size from BUFx2 to BUFx8, so that the tree builder sizes each cell by its load; BUFx12f only at the
+# root, since the tree used it at fanouts of three to five, where it drew about 8 uW a cell (runs r11, r12).
+set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 # sinks and span of the tree's lowest clusters; empty leaves the tree builder's own
 set clock_cluster_size {}
 set clock_cluster_diameter {}
-# spacing of every clock net against its neighbours, as the tree builder's non-default rule takes it; empty keeps
-# the tree builder's own rules
-set clock_ndr_spacing {}
 # price of power in area for placement and repair (percent of area for 1% of power); empty keeps the default
-set area_per_power {}
-# power recovery after the global route's repair: share of paths with slack given for power (0: none), and the
-# setup slack that every path keeps
-set power_recovery 0
-set recovery_setup_margin 10
+# 2: placement lines registers up for their clock, and repair prices power (run r12)
+set area_per_power 2
+# price of period in area (percent of area for 1% of period); empty keeps the default
+set area_per_period {}
 set hold_margin 2.6
 set cts_hold_repair 1
+# After global routing only the ends that miss the margin are repaired: the clock-tree stage has already given
+# every end the margin on the placement's estimate (run r12).
+set grt_hold_options -hold_missed_only
 # levels of the clock tree that each macro clock gate moves up, to clock the macros early
 set macro_clock_levels 2
+# slew on the placement's estimate that a moved gate's clock pin may take: the tree builder's own aim at the
+# registers, so that the routed tree keeps the 65 ps limit
+set macro_clock_slew 50
 set setup_margin 0
 set clocked_stages {cts grt route fill}
 

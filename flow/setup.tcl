@@ -198,6 +198,7 @@ proc load_stage {stage {corners {slow}}} {
   read_constraints
   if {$stage in $::clocked_stages} { set_propagated_clock [all_clocks] }
   if {$::area_per_power ne ""} { set_opt_config -area_per_power $::area_per_power }
+  if {$::area_per_period ne ""} { set_opt_config -area_per_period $::area_per_period }
 }
 
 proc save_stage {stage} {
