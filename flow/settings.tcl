@@ -106,7 +106,10 @@ set scan_band_height 5.4
 # root, since the tree used it at fanouts of three to five, where it drew about 8 uW a cell (runs r11, r12).
 set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_max_skew 30
+# Bound on the skew that the tree builder balances to. At 45 ps it puts in fewer balancing buffers than at 30:
+# the tree drew 3.74 mW in place of 3.93, with the flops' skew at 40.0 ps and the port registers 14.6 ps from
+# their mean at SS, against the 50 ps limit (run r12).
+set clock_max_skew 45
 # sinks and span of the tree's lowest clusters; empty leaves the tree builder's own
 set clock_cluster_size {}
 set clock_cluster_diameter {}
