@@ -429,11 +429,17 @@ miss. Its margin is therefore how much worse extraction finds the endpoints that
 on the release 1.0 layout (run r11), of the 2,048 endpoints within 15 ps of the hold limit at FF on the
 global route's estimate, extraction found 99% within 2.56 ps of the estimate or better, the worst
 5.33 ps worse. The margin is 2.6 ps, that 99th percentile rounded up to 0.1 ps (``make hold-margin``
-derives it afresh on any layout); the 1% beyond it is left to the repair on extracted parasitics.
+derives it afresh on any layout); the 1% beyond it is left to the repair on extracted parasitics. On the
+release 1.1 layout (run r13) the same measure gives 1,425 endpoints within 15 ps, a 99th percentile of
+5.23 ps and a worst of 6.17 ps. The margin stays at 2.6 ps: a trial with 5.3 ps (run r12) put in 860 hold
+cells in place of 607 for the same power and 14 ps less setup slack, while at 2.6 ps the repair on
+extracted parasitics leaves every end met (+1.9 ps at FF in sign-off).
 
 Each macro clock pin sits behind its own clock gate, and the gate's clock input is taken two levels up
-the clock tree from where the tree builder balanced it, so the macros are clocked about 30 ps (FF) to
-50 ps (SS) ahead of the registers. Their inputs' 50 ps of hold then costs few delay cells, and their
+the clock tree from where the tree builder balanced it, so the macros are clocked ahead of the registers:
+on the release 1.1 layout (run r13) their mean clock arrival is 27.8 ps (SS), 20.0 ps (TT) and 15.6 ps
+(FF) before the flops' mean, and up to 58.6 ps (SS) for the gates moved furthest. A gate is not moved where
+its clock pin would take more than 50 ps of slew, so that the tree keeps its 65 ps limit. Their inputs' 50 ps of hold then costs few delay cells, and their
 read paths, which limit the clock, gain the same time; the write and address paths into the macros have
 the most setup slack of any paths in the block and pay it. A macro input that still misses hold gets one
 delay cell beside its pin, the smallest that meets the margin.

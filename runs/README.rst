@@ -21,6 +21,10 @@ r09    8deca96     own clock-tree check    n/a        n/a    n/a        0       
 r10    e3b74e5     whole sign-off,         +57.6      0      +9.5       0         0      9,515       ``r10_closing_signoff.rst``
                    release 1.0
 r11    90d7852     census of r10's layout  n/a        n/a    n/a        0         n/a    9,515       ``r11_hold_census.rst``
+r12    6c060bb     trial layouts, power    +32.6      0      +3.2       2         n/a    8,990       ``r12_hold_and_clock_power.rst``
+                   (flow's figures)
+r13    6c060bb     whole sign-off,         +38.8      0      +1.9       2         0      8,990       ``r13_release_1_1.rst``
+                   release 1.1
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run, which ``signoff run --record`` writes, are in ``signoff.csv``.
