@@ -126,4 +126,17 @@ with the constraints' derates on its clock-to-output arcs it lies within 2.8 ps 
 Release run
 -----------
 
-RELEASE_RUN_PLACEHOLDER
+Commit 9be966b was cloned beside the locked folder with ``build/`` empty and built and signed off with
+``make signoff SIGNOFF_FLAGS=--record`` (synthesis to GDS, the views, the project's own checks, the latency
+run on the routed netlist, then the whole sign-off), in 27 minutes; it ended ``SIGNOFF PASS`` (30 passed;
+not applicable: frozen, antenna, levels, record), and the ``runs/signoff.csv`` it wrote equals the committed
+one. ``signoff run --release`` then judged the same layout once more, in 18 minutes::
+
+    PASS  lock         3 of 3 items passed
+    PASS  faults       5 of 5 items passed, 62 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS armavir_rte: 31 passed; not applicable: frozen, antenna, levels
+
+The release bars pass. The project's own open item, the flow's global-route overflow, is not one of
+sign-off's checks; it stands in ``signoff/pending`` and in the README as open. CI (``.ci/run`` on a clean
+clone of 9c5cbfd, with an empty HOME) passed in 9.5 minutes.
