@@ -132,7 +132,7 @@ run on the routed netlist, then the whole sign-off), in 27 minutes; it ended ``S
 not applicable: frozen, antenna, levels, record), and the ``runs/signoff.csv`` it wrote equals the committed
 one. ``signoff run --release`` then judged the same layout once more, in 18 minutes::
 
-    PASS  lock         3 of 3 items passed
+    PASS  lock         3 of 3 items passed, 1 s
     PASS  faults       5 of 5 items passed, 62 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS armavir_rte: 31 passed; not applicable: frozen, antenna, levels
