@@ -9,7 +9,39 @@ estimate_parasitics -placement
 set cluster_options {}
 if {$clock_cluster_size ne ""} { lappend cluster_options -sink_clustering_size $clock_cluster_size }
 if {$clock_cluster_diameter ne ""} { lappend cluster_options -sink_clustering_max_diameter $clock_cluster_diameter }
+# Spare flops stay off the tree while it is built, so that it neither balances them nor spreads to their clusters;
+# each then takes the clock leaf of its nearest register (doc/spec.rst, Spare cells).
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_spare $inst] && [[$inst getMaster] getName] eq $spare_flop} {
+    [$inst findITerm CLK] disconnect
+    lappend spare_flops $inst
+  }
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$cluster_options
+set registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {[is_spare $inst] || $clock_pin eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  if {[string match ICG* [[$inst getMaster] getName]] || [$clock_pin getNet] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lappend registers [list $x $y [$clock_pin getNet] [$inst getName]]
+}
+set file [open $reports/spare_clocks.txt w]
+foreach spare $spare_flops {
+  lassign [$spare getLocation] sx sy
+  set best {}
+  foreach register $registers {
+    lassign $register x y net name
+    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net $name] }
+  }
+  lassign $best distance net name
+  [$spare findITerm CLK] connect $net
+  puts $file [format "%s %s %.2f %s" [$spare getName] [$net getName] [expr {$distance / 1000.0}] $name]
+}
+close $file
+puts "spare flops: [llength $spare_flops] on the leaves of their nearest registers"
 set_propagated_clock [all_clocks]
 
 # scan chains along the tree, before any repair sees the shift paths

@@ -49,7 +49,8 @@ endef
 $(eval $(call flow_stage,floorplan,$(FLOW_BUILD)/synth/synth.v flow/pin_order.txt))
 $(eval $(call flow_stage,pdn,$(FLOW_BUILD)/floorplan/floorplan.odb))
 $(eval $(call flow_stage,scan_swap,$(FLOW_BUILD)/pdn/pdn.odb))
-$(eval $(call flow_stage,place,$(FLOW_BUILD)/scan_swap/scan_swap.odb))
+$(eval $(call flow_stage,spares,$(FLOW_BUILD)/scan_swap/scan_swap.odb))
+$(eval $(call flow_stage,place,$(FLOW_BUILD)/spares/spares.odb))
 $(eval $(call flow_stage,scan_stitch,$(FLOW_BUILD)/place/place.odb))
 $(eval $(call flow_stage,placed,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb))
 $(eval $(call flow_stage,cts,$(FLOW_BUILD)/placed/placed.odb))
@@ -89,15 +90,18 @@ FLOW_KLAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 FLOW_GDS_CELLS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
+# GDS of folder/name.def as folder/name.gds; arguments: folder, name, log
+def_to_gds = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+    --output $(1)/klayout.lyt --lef-files $(FLOW_KLAYOUT_LEFS) --reference-dir $(1) \
+    > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+  ( cd $(1) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(2).def \
+    -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file="" -rd out_file=$(2).gds -rd tech_file=klayout.lyt -rd layer_map="" \
+    -r $(FLOW_HOME)/util/def2stream.py ) >> $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
 $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.def FORCE
 	@if $(unchanged); then echo "gds: inputs unchanged"; else \
 	  echo "gds"; \
-	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	    --output $(FLOW_BUILD)/final/klayout.lyt --lef-files $(FLOW_KLAYOUT_LEFS) --reference-dir $(FLOW_BUILD)/final \
-	    > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }; \
-	  ( cd $(FLOW_BUILD)/final && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=final.def \
-	    -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py ) >> $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }; \
+	  $(call def_to_gds,$(FLOW_BUILD)/final,final,$(FLOW_LOGS)/gds.log); \
 	  $(record); fi
 
 .PHONY: gds
@@ -175,3 +179,4 @@ $(FLOW_BUILD)/picture/$(DESIGN)_small.png: $(FLOW_PICTURE) scripts/scale_picture
 
 .PHONY: picture
 picture: $(FLOW_PICTURES)
+

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set reports [stage_reports place]
-load_stage scan_swap
+load_stage spares
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

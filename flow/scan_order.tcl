@@ -13,7 +13,7 @@ proc scan_order_location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc scan_order_is_flop {inst} { return [string match SDFH* [[$inst getMaster] getName]] }
+proc scan_order_is_flop {inst} { return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]}] }
 
 # Tree cells: buffers, inverters and clock gates on the clock network; their output net is a child of their input's.
 proc scan_order_output_net {inst} {

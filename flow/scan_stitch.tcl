@@ -12,7 +12,7 @@ set band [expr {round($scan_band_height * $dbu)}]
 
 set keyed {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set row [expr {([$box yMin] - [$core yMin]) / $band}]

@@ -88,8 +88,36 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # ports that the func constraints bound by set_max_delay in place of a port budget
 set bounded_ports {rst_n scan_in scan_out}
 
+# Spare cells (doc/spec.rst, Spare cells): per cluster, by kind, the master, the count, the row (1 the first of
+# the cluster's two, 0 the second) and the tie that holds the inputs. NAND inputs sit high and all others low, so
+# each tie cell has loads and both constants stay at hand for a fix. The flop is the design's own scan flop.
+set spare_kinds {dff buf xor2 ao21 oa21 nand2 nor2 inv}
+set spare_masters {SDFHx1_ASAP7_75t_L BUFx4_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L}
+set spare_counts {1 1 1 1 1 2 2 2}
+set spare_rows {1 1 1 1 1 0 0 0}
+set spare_ties {lo lo lo lo lo hi lo lo}
+set spare_flop SDFHx1_ASAP7_75t_L
+# the spare flops' clock pins: tree (on the clock net, so the tree builder gives them leaves) or tie (on the low tie)
+set spare_flop_clock tree
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+# Every register within spare_reach (Manhattan, from its centre to a cluster's centre) of a cluster: clusters are
+# placed so that every point of the standard-cell area lies within spare_cover of one, which leaves room for the
+# cluster's and the register's own extent. Grid pitch (x y), sampling step and the clearance from the core edge,
+# the macros' halos and the keep-out boxes.
+set spare_reach 25.0
+set spare_cover 22.5
+set spare_pitch {21.5 22.0}
+set spare_sample 1.08
+set spare_edge 2.0
+# Keep-out boxes, four numbers each (x0 y0 x1 y1), where global routing is tight (runs r12, r13): the band along the context table's
+# east pin edge, and the strip under count bank 4 beside the grid's M5 strap at x = 99.8.
+set spare_keepouts {161.6 55.0 166.6 103.8 96.0 2.16 104.0 11.2}
+
 # placement
-set place_density 0.60
+# 0.70 since release 1.2: with the spare clusters fixed in the rows, placement at 0.60 spread the registers and
+# the tree took 1,320 buffers (3.98 mW) against 1,130 in release 1.1; at 0.70 it took 1,078 (3.79 mW; run r14)
+set place_density 0.70
 # cell density in the channels in front of macro pin edges, in percent, during global placement
 set channel_density 55
 # demand over capacity that routability-driven placement aims at

@@ -46,6 +46,9 @@ proc set_wire_values {} {
   set_layer_rc -layer M9 -resistance $::m9_resistance
 }
 
+# Spare cells (flow/spares.tcl) are named by their cluster; they stay out of the scan chains and the repairs.
+proc is_spare {inst} { return [string match spare_c* [$inst getName]] }
+
 # Every query of the constraints must match something, so a renamed port or cell stops the flow here.
 proc checked_query {command args} {
   set options {}

@@ -14,6 +14,9 @@ DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
+SPARE_CELL = re.compile(r"^spare_c\d+_")
+
+
 class CheckError(Exception):
     pass
 
@@ -473,7 +476,10 @@ def check_scan(design, settings):
     """Traces every chain from scan_in[i] to scan_out[i] through SI pins and repair buffers."""
     faults = []
     components = design["components"]
-    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # spare flops (flow/spares.tcl) stand outside the chains, with their inputs tied
+    spares = {name for name, component in components.items()
+              if component["master"].startswith("SDFH") and SPARE_CELL.match(name)}
+    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")} - spares
     plain = [name for name, component in components.items()
              if re.match(r"DFF(HQN|LQN|HQ|LQ)x", component["master"])]
     resettable = [name for name, component in components.items() if component["master"].startswith("DFFASRHQN")]
@@ -554,7 +560,8 @@ def check_scan(design, settings):
     if missing:
         faults.append(f"scan: {len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
     if lengths:
-        print(f"scan: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all")
+        print(f"scan: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all; "
+              f"{len(spares)} spare flops outside them")
         if max(lengths) - min(lengths) > settings["scan_balance"]:
             faults.append(f"scan: chains run from {min(lengths)} to {max(lengths)} flops, "
                           f"more than {int(settings['scan_balance'])} apart")

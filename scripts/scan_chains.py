@@ -5,6 +5,7 @@ import argparse
 import re
 import sys
 
+SPARE_CELL = re.compile(r"^\\?spare_c\d+_")
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_(L|SL|R)$")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_(L|SL|R)$")
 INVERTER = re.compile(r"INV\w*_ASAP7_75t_(L|SL|R)$")
@@ -119,7 +120,8 @@ def main():
         return break_chain(args.netlist, args.output, results[chain]["flops"][position], instances)
 
     faults = []
-    flops = [name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)]
+    # spare flops (flow/spares.tcl) stand outside the chains, with their inputs tied
+    flops = [name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell) and not SPARE_CELL.match(name)]
     missing = [name for name in flops if name not in seen]
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, first {missing[0]}")
