@@ -61,9 +61,37 @@ clock-skew-bad: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v
 	@if tail -1 $(CHECKS_BUILD)/skew_bad/slow.rpt | grep -q ": FAIL:"; then (exit 1); else (exit 0); fi; \
 	  $(call check_expect_failure,$(CHECKS_BUILD)/skew_bad/slow.rpt,clock skew,$(SKEW_BAD))
 
+# Spare cells: counts by kind, cluster places and the largest distance from a register to a usable cluster
+# (flow/spares.tcl, doc/spec.rst Spare cells); on the final layout, on the placed one, and on two bad cases: a
+# layout without spares, and one with a resized spare, a spare not fixed and a register out of reach.
+SPARE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+spare_report = $(PYTHON) scripts/spare_report.py --def $(1) --lef $(SPARE_LEFS) --settings flow/settings.tcl
+
+.PHONY: spare-report spare-report-placed spare-report-bad
+spare-report: $(FLOW_BUILD)/final/final.def
+	@mkdir -p $(CHECKS_BUILD)/spares
+	@$(call spare_report,$<) --report $(CHECKS_BUILD)/spares/spare_report.rpt > $(CHECKS_BUILD)/spares/spare_report.log; \
+	  status=$$?; grep -E '^(spare cells|registers|fault)' $(CHECKS_BUILD)/spares/spare_report.log; \
+	  tail -1 $(CHECKS_BUILD)/spares/spare_report.log; exit $$status
+
+spare-report-placed: $(FLOW_BUILD)/placed/placed.odb
+	@mkdir -p $(CHECKS_BUILD)/spares
+	@$(call spare_report,$(FLOW_BUILD)/placed/placed.def) > $(CHECKS_BUILD)/spares/spare_report_placed.log; \
+	  status=$$?; tail -1 $(CHECKS_BUILD)/spares/spare_report_placed.log; exit $$status
+
+spare-report-bad:
+	@mkdir -p $(CHECKS_BUILD)/spares
+	@for case in spare_report_none spare_report_far; do \
+	  $(call spare_report,tests/cases/$$case/layout.def) > $(CHECKS_BUILD)/spares/$$case.log; \
+	  $(call check_expect_failure,$(CHECKS_BUILD)/spares/$$case.log,spare report,tests/cases/$$case); \
+	done
+
 # all of the project's own checks and their bad cases
 .PHONY: own-checks
-own-checks: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad clock-skew clock-skew-bad
+own-checks: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad clock-skew clock-skew-bad \
+  spare-report spare-report-bad
 
 # Tables of the floorplan record, from the final layout; not a check, so not part of own-checks
 FLOORPLAN_RUN ?= r10
