@@ -180,3 +180,55 @@ $(FLOW_BUILD)/picture/$(DESIGN)_small.png: $(FLOW_PICTURE) scripts/scale_picture
 .PHONY: picture
 picture: $(FLOW_PICTURES)
 
+# Metal-only ECO drill (eco/): the RTL with eco/drill.patch, synthesized for the equivalence reference, and the
+# released layout changed by eco/drill_changes.txt through spare cells alone: the touched nets are routed with every
+# other net held (flow/eco_drill.tcl), their wiring taken into the released DEF (scripts/def_splice.py), and the
+# result checked and written (flow/eco_drill_finish.tcl), then streamed. Signed off by
+# signoff/armavir_rte_drill.toml; make signoff neither needs nor builds any of it.
+DRILL_BUILD = build/eco_drill
+DRILL_RTL = $(patsubst rtl/%,$(DRILL_BUILD)/src/rtl/%,$(FLOW_RTL))
+DRILL_ENV = DRILL_START=$(FLOW_BUILD)/eco/eco.odb DRILL_SPEF=$(FLOW_BUILD)/final/final.spef \
+  DRILL_CHANGES=eco/drill_changes.txt DRILL_OUT=$(DRILL_BUILD)/route
+.PHONY: eco-drill eco-drill-rtl eco-drill-bad
+eco-drill-rtl:
+	@rm -rf $(DRILL_BUILD)/src && mkdir -p $(DRILL_BUILD)/src $(DRILL_BUILD)/logs && cp -r rtl $(DRILL_BUILD)/src/
+	@patch -s -p1 -d $(DRILL_BUILD)/src < eco/drill.patch
+	@$(PYTHON) -c "import json, sys; d = json.load(open('design.json')); \
+	  d['files'] = [f.replace('rtl/', '$(DRILL_BUILD)/src/rtl/', 1) for f in d['files']]; \
+	  json.dump(d, open('$(DRILL_BUILD)/design.json', 'w'), indent=2)"
+	@echo "drill rtl: eco/drill.patch applied"; mkdir -p $(DRILL_BUILD)/synth
+	@SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(DRILL_RTL)" SYNTH_SDC=$(FLOW_FUNC_SDC) SYNTH_OUT=$(DRILL_BUILD)/synth \
+	  SYNTH_PARAMS="$(if $(INFLIGHT),INFLIGHT=$(INFLIGHT))" $(SYNTH_RUN) > $(DRILL_BUILD)/logs/synth.log 2>&1 \
+	  || { tail -30 $(DRILL_BUILD)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers)' $(DRILL_BUILD)/logs/synth.log
+
+eco-drill: eco-drill-rtl $(FLOW_BUILD)/final/final.gds $(FLOW_FINAL)
+	@mkdir -p $(DRILL_BUILD)/logs $(DRILL_BUILD)/layout
+	@start=$$(date +%s%N); \
+	env $(DRILL_ENV) $(PNR_RUN) flow/eco_drill.tcl > $(DRILL_BUILD)/logs/route.log 2>&1 \
+	  || { tail -30 $(DRILL_BUILD)/logs/route.log; exit 1; }; \
+	$(PYTHON) scripts/def_splice.py --base $(FLOW_BUILD)/final/final.def --routed $(DRILL_BUILD)/route/routed.def \
+	  --nets $(DRILL_BUILD)/route/touched.txt --out $(DRILL_BUILD)/route/spliced.def || exit 1; \
+	env DRILL_DEF=$(DRILL_BUILD)/route/spliced.def DRILL_ROUTE=$(DRILL_BUILD)/route DRILL_OUT=$(DRILL_BUILD)/layout \
+	  $(PNR_RUN) flow/eco_drill_finish.tcl > $(DRILL_BUILD)/logs/finish.log 2>&1 \
+	  || { tail -30 $(DRILL_BUILD)/logs/finish.log; exit 1; }; \
+	$(call def_to_gds,$(DRILL_BUILD)/layout,drill,$(DRILL_BUILD)/logs/gds.log); \
+	end=$$(date +%s%N); \
+	echo "eco drill: $$(( (end - start) / 1000000 )) ms from the released layout to the drill's GDS" \
+	  | tee $(DRILL_BUILD)/layout/time.txt; \
+	cat $(DRILL_BUILD)/layout/summary.txt; \
+	$(PYTHON) scripts/layout_diff.py $(FLOW_BUILD)/final/final.def $(DRILL_BUILD)/layout/drill.def \
+	  > $(DRILL_BUILD)/layout/layout_diff.txt || exit 1; cat $(DRILL_BUILD)/layout/layout_diff.txt
+
+# the drill refuses a change list that names a cell which is not a spare, or needs a new cell
+DRILL_BAD = tests/cases/eco_drill_bad
+eco-drill-bad: $(FLOW_BUILD)/final/final.gds $(FLOW_FINAL)
+	@mkdir -p $(DRILL_BUILD)/bad
+	@for case in not_spare new_cell; do \
+	  env $(DRILL_ENV) DRILL_CHANGES=$(DRILL_BAD)/$$case.txt DRILL_OUT=$(DRILL_BUILD)/bad/$$case \
+	    $(PNR_RUN) flow/eco_drill.tcl > $(DRILL_BUILD)/bad/$$case.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "eco drill on $$case: accepted, expected a refusal"; exit 1; fi; \
+	  grep -qF -- "$$(cat $(DRILL_BAD)/$$case.expected)" $(DRILL_BUILD)/bad/$$case.log \
+	    || { echo "eco drill on $$case: no line '$$(cat $(DRILL_BAD)/$$case.expected)'"; exit 1; }; \
+	  echo "eco drill: the bad list $$case is refused as expected"; \
+	done
