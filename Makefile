@@ -26,7 +26,8 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 # what CI runs on every landing
-ci: signoff-sources model-test placed floorplan-check floorplan-check-bad equiv-placed signoff-early
+ci: signoff-sources model-test placed floorplan-check floorplan-check-bad spare-report-placed spare-report-bad equiv-placed \
+  signoff-early
 
 test: ci
 
