@@ -75,11 +75,60 @@ foreach port [get_ports scan_in*] {
     replace_cell [get_cells [$inst getName]] $scan_in_buffer
   }
 }
+# A delay cell drives less than the buffer it replaces: where a chain's first flop lies far from its port, the
+# net then breaks the slew and capacitance limits (run r14: scan_in[8], 192 um to its first flop), and the
+# design repair sizes that cell up again; the hold repair below then covers what the delay cell would have.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # repair
 # Cells that the repair keeps stay where they are, so no wire outside the change moves.
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+
+# Clock-tree pins above the clock-path transition limit at SS, less clock_slew_margin, on this extraction: the
+# driver of each such net takes the next size of its family. The tree builder aims at 50 ps on the placement's
+# estimate, and a clock gate that drives several leaf buffers can end above the limit once routed (run r14).
+proc clock_tree_pins {} {
+  set pins {}
+  set pending [get_nets -of_objects [get_ports clk]]
+  set visited {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set name [get_full_name $net]
+    if {[dict exists $visited $name]} continue
+    dict set visited $name 1
+    foreach pin [get_pins -quiet -of_objects $net] {
+      lappend pins $pin
+      if {[get_property $pin direction] ne "input"} continue
+      foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
+        if {[sta::is_clock $output]} { lappend pending {*}[get_nets -quiet -of_objects $output] }
+      }
+    }
+  }
+  return $pins
+}
+set slow_drivers {}
+foreach pin [clock_tree_pins] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit - $clock_slew_margin} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] == 1} { dict set slow_drivers [get_full_name [$driver instance]] $slew }
+}
+dict for {name slew} $slow_drivers {
+  set inst [get_cells $name]
+  set master [get_property [get_lib_cells -of_objects $inst] name]
+  if {![regexp {^(BUF|ICG)x([0-9a-z]+)_ASAP7_75t_(L|SL)$} $master -> family size flavor]} {
+    error "clock slew: $name ($master) is no clock buffer or gate"
+  }
+  set sizes [expr {$family eq "BUF" ? $clock_buffer_sizes : $clock_gate_sizes}]
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0 || $index == [llength $sizes] - 1} { error "clock slew: no larger size for $name ($master)" }
+  set larger ${family}x[lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavor
+  replace_cell $inst $larger
+  puts [format "clock slew: %s from %s to %s for %.1f ps at its loads" $name $master $larger $slew]
+}
 
 # Unchanged cells are locked while the new and resized ones are legalized around them.
 set repaired [snapshot]

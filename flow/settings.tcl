@@ -157,6 +157,12 @@ set macro_clock_levels 2
 # registers, so that the routed tree keeps the 65 ps limit
 set macro_clock_slew 50
 set setup_margin 0
+# The ECO upsizes the driver of any clock net whose loads see more than the clock-path transition limit of the
+# constraints (set_max_transition -clock_path 65) less the margin, at SS on its extraction, to the next size.
+set clock_slew_limit 65
+set clock_slew_margin 3
+set clock_buffer_sizes {2 3 4 6f 8 12f}
+set clock_gate_sizes {1 2 3 4 5}
 set clocked_stages {cts grt route fill}
 
 # checks of the placed design
