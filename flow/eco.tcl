@@ -67,18 +67,35 @@ global_route -start_incremental
 
 # scan inputs
 # In the shift mode the tester's scan inputs reach the first flop of each chain through their port buffer
-# alone, which missed hold there by about 15 ps, so those buffers become delay cells.
+# alone, which missed hold there by about 15 ps, so those buffers become delay cells. A delay cell drives less
+# than the buffer: where a chain's first flop lies far from its port, its net would break the slew limit (run
+# r14: scan_in[8], 192 um to its first flop, 482 ps), so there the buffer stays and the delay cell goes in
+# front of the flop's scan input instead.
+set scan_in_limit [expr {$scan_in_slew_limit * (100 - $slew_margin) / 100.0}]
+set scan_holds 0
 foreach port [get_ports scan_in*] {
   foreach iterm [[$block findNet [get_full_name $port]] getITerms] {
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { error "[get_full_name $port] drives [$inst getName], not a port buffer" }
+    set port_master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB)} $port_master]} { error "[get_full_name $port] drives [$inst getName], not a port buffer" }
     replace_cell [get_cells [$inst getName]] $scan_in_buffer
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"]
+    set worst 0.0
+    foreach load $loads { set worst [expr {max($worst, [get_property $load slew_max])}] }
+    if {$worst <= $scan_in_limit} continue
+    replace_cell [get_cells [$inst getName]] $port_master
+    foreach load $loads {
+      set load_inst [$block findInst [get_full_name [$load instance]]]
+      lassign [$load_inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $scan_in_buffer -load_pins $load -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name scan_hold -net_name scan_hold
+      incr scan_holds
+    }
+    puts [format "scan input %s: %.0f ps at its first flop through %s, so %s stays and a delay cell stands at the flop" \
+      [get_full_name $port] $worst $scan_in_buffer $port_master]
   }
 }
-# A delay cell drives less than the buffer it replaces: where a chain's first flop lies far from its port, the
-# net then breaks the slew and capacitance limits (run r14: scan_in[8], 192 um to its first flop), and the
-# design repair sizes that cell up again; the hold repair below then covers what the delay cell would have.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # repair
 # Cells that the repair keeps stay where they are, so no wire outside the change moves.

@@ -80,6 +80,8 @@ set scan_flop_to {SDFHx1 SDFHx2 SDFHx3}
 set dont_use_cells {*ICGx*DC_* *DFFHQx4* *DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
 set port_buffer BUFx2_ASAP7_75t_L
 set scan_in_buffer HB4xp67_ASAP7_75t_L
+# data transition limit of the SS Liberty at a scan flop's input, in ps
+set scan_in_slew_limit 320
 # slew and capacitance kept this many percent under the limits, for what extraction adds
 set slew_margin 20
 set cap_margin 10
