@@ -3,8 +3,8 @@
 # spare flop's QN is the complement of the register it holds.
 #
 # Nets the changes join, with their function in the released netlist:
-#   net4775    reset, active high (a branch of the reset tree's buffers, beside cluster c20)
-#   net3515    reset, active high (another branch, beside cluster c21)
+#   net3515    reset, active high: a branch of the segment reset (reset tree register rst[0]), which u_ingress
+#              and u_expander take; the completion reset (rst[1]) is another register and would not do
 #   net8666    window timeout fires, active high (an inverter on the comparator's OR2 output)
 #   _029024_   timeout_setting[12] next state before its output inverter: D12 = ~_029024_, 1 in reset
 #   _029029_   timeout_setting[13] next state, 0 in reset
@@ -19,7 +19,7 @@ layers M2-M3
 use spare_c20_nor2_0
 net drill_ts12_d
 connect spare_c20_nor2_0 A _029024_
-connect spare_c20_nor2_0 B net4775
+connect spare_c20_nor2_0 B net3515
 connect spare_c20_nor2_0 Y drill_ts12_d
 connect u_ingress.timeout_setting[12]$_SDFFE_PP1P_ D drill_ts12_d
 # bit 13: D = ~NOR(_029029_, reset), 1 in reset
@@ -28,7 +28,7 @@ use spare_c20_inv_0
 net drill_ts13_n
 net drill_ts13_d
 connect spare_c20_nor2_1 A _029029_
-connect spare_c20_nor2_1 B net4775
+connect spare_c20_nor2_1 B net3515
 connect spare_c20_nor2_1 Y drill_ts13_n
 connect spare_c20_inv_0 A drill_ts13_n
 connect spare_c20_inv_0 Y drill_ts13_d
