@@ -553,3 +553,69 @@ over each bank the macro grid adds M7 straps at 4.32 um (8.64 um over the contex
 reaches M8 within about 2 um of M6. The parent table is only 6 um tall and sat under a single M6 strap, so
 it gets its own M6 straps at 2.16 um and M5 macro straps at 1.08 um. Static IR drop must stay within 2% of the supply on each rail,
 with 2 mW added for each single-port macro and 3 mW for each 1R1W macro.
+
+Spare cells
+-----------
+
+The layout carries spare cells in its base layers, so that a fault found after the base layers are made can
+be mended in metal alone (release 1.2; ``flow/spares.tcl``, settings in ``flow/settings.tcl``). They sit in
+52 clusters of 13 cells, 676 in all, 1.2% of the 58,542 placed cells (run r14). Each cluster holds:
+
+==========  ===================  =====  ==================================================================
+Kind        Cell                 Count  Why
+==========  ===================  =====  ==================================================================
+flop        ``SDFHx1``           1      the design's own scan flop, for a new or a repaired register
+buffer      ``BUFx4``            1      strong enough to drive across a cluster's reach of 25 um, or to
+                                        split a load; the netlist's own repair buffers are BUFx2 to BUFx6f
+XOR         ``XOR2x1``           1      compares and parity, the one function the others build only from
+                                        three or four cells
+AND-OR      ``AO21x1``           1      an enable or a set term ahead of an existing input: the netlist's
+                                        AND-OR cells (AO21, AO32, AO221 ...) are its most used after INV
+OR-AND      ``OA21x2``           1      a clear or a qualifying term, the dual of AO21
+NAND        ``NAND2x1``          2      the general gate of a small patch
+NOR         ``NOR2x1``           2      the netlist's most used two-input inverting gate (2,152 cells)
+inverter    ``INVx1``            2      polarity, the netlist's most used cell (10,532)
+tie high    ``TIEHIx1``          1      holds the NAND inputs; a constant 1 for a fix
+tie low     ``TIELOx1``          1      holds every other input; a constant 0 for a fix
+==========  ===================  =====  ==================================================================
+
+Every spare input is on a tie net of its own cluster (``spare_cNN_hi`` or ``spare_cNN_lo``), so a fix only
+rewires, and no output drives anything. The tie nets are routed on M2 and M3 only, so that taking an input
+off its tie trims those layers and no other. The cells are LVT, named ``spare_cNN_<kind>[_k]``, fixed, and
+``dont_touch`` (the flops aside, which the tree builder must be free to connect); the repairs and the ECO
+stage neither use nor move them.
+
+The clusters are placed before global placement, on a grid of 21.5 by 22 um moved off the macros and their
+halos, so that every point of the standard-cell area lies within 22.5 um (Manhattan) of a cluster's centre;
+that leaves 2.5 um for the extent of a cluster and of a register within the 25 um that each register may be
+from a cluster with a free flop and a free gate of each kind. Two boxes where global routing is tight hold
+none: the band along the context table's east pin edge (x 161.6 to 166.6 um, y 55.0 to 103.8 um) and the
+strip under count bank 4 beside the grid's M5 strap at x = 99.8 um (x 96.0 to 104.0, y 2.16 to 11.2 um).
+``make spare-report`` prints the counts by kind, the cluster places and the largest distance from a register
+to a usable cluster on the final layout (``make spare-report-placed`` on the placed one); it fails on a
+layout without spares, on a spare of another master or not fixed, and on a register out of reach
+(``tests/cases/spare_report_none``, ``tests/cases/spare_report_far``).
+
+Clock. Each spare flop sits on a clock-tree leaf, so that a fix can use it without touching the tree. The
+flops stay off the clock net while the tree is built, and each then joins the leaf of its nearest register:
+the tree neither balances them nor reaches out to the clusters. As sinks of the tree builder, the 52 flops
+drew 0.066 mW themselves; on their neighbours' leaves, 0.018 mW (trial layouts, run r14). So a spare flop is
+clocked like the registers around it, gated or not: ``build/armavir_rte/cts/spare_clocks.txt`` lists each
+flop's leaf, and a fix that needs another clock for its register takes a cluster whose flop has it (on the
+release layout two flops, in clusters c20 and c50, sit on the ungated clock and the rest behind clock gates).
+A flop with its clock pin tied off would leave the clock pin unclocked, which the constraint checks of the
+flow and of sign-off reject.
+
+Scan. The spare flops are in no scan chain: their SI, SE and D sit on the low tie. The 16 chains, their
+balance (777 or 778 flops) and the pin order stay as they were, and the scan checks of the flow, of the
+floorplan and of the shift simulation pass over the ``spare_c*`` flops by name. A spare flop taken into
+service by a fix is therefore a register without scan access, which the fix's record must state.
+
+Sign-off's structure check lists nothing for the spares: their outputs are left unconnected rather than on
+nets without loads, so it finds no unread or constant net among them. The equivalence checks pass over them,
+since nothing reads them.
+
+A fix is a change list for ``flow/eco_drill.tcl`` (``eco/README.rst``): it puts spares into service by
+rewiring them, adds, removes, moves and resizes no cell, and routes only the touched nets with every other
+net held. Run r15 made a reset-value change and a new register with its read path this way, on M1 to M3
+and V1 and V2 alone.

@@ -25,6 +25,10 @@ r12    6c060bb     trial layouts, power    +32.6      0      +3.2       2       
                    (flow's figures)
 r13    6c060bb     whole sign-off,         +38.8      0      +1.9       2         0      8,990       ``r13_release_1_1.rst``
                    release 1.1
+r14    c6d9778     whole sign-off,         +34.9      0      +1.3       1         0      9,044       ``r14_release_1_2.rst``
+                   release 1.2, spares
+r15    5b75388     metal-only ECO drill,   +34.9      0      +1.3       n/a       0      9,044       ``r15_eco_drill.rst``
+                   sign-off PARTIAL
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run, which ``signoff run --record`` writes, are in ``signoff.csv``.
