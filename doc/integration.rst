@@ -8,8 +8,8 @@ on the south edge and returns cumulative acks to the engine on the west edge. Cl
 on the north edge. Ports, packets and registers are in :doc:`interface`, the design and its budgets in
 :doc:`spec`, and the floorplan in :doc:`floorplan`.
 
-Every figure below names the run that gave it. Run r13 is the whole sign-off of the closing layout of
-release 1.1 (``runs/r13_release_1_1.rst``). Figures that rest on the typical-only macro views are marked as
+Every figure below names the run that gave it. Run r14 is the whole sign-off of the closing layout of
+release 1.2 (``runs/r14_release_1_2.rst``). Figures that rest on the typical-only macro views are marked as
 estimates.
 
 Neighbours and pins
@@ -60,28 +60,28 @@ edge. The block's tree is balanced from that pin to every register and macro clo
 count from the mean clock arrival at the block's registers, so for tree balancing the chip should treat the
 ``clk`` pin as a sink whose insertion delay is that mean.
 
-Clock tree of run r13 at the registers on port paths (3,589 of them), func mode, in ps. The shift mode uses
-the same tree and gives the same figures. Source: the project's skew check on run r13
+Clock tree of run r14 at the registers on port paths (3,589 of them), func mode, in ps. The shift mode uses
+the same tree and gives the same figures. Source: the project's skew check on run r14
 (``build/checks/skew/func_*.rpt`` and ``shift_*.rpt`` of ``make clock-skew``).
 
 ==========================================  ======  ======  ======
 Figure                                      SS      TT      FF
 ==========================================  ======  ======  ======
-insertion delay, earliest port register     226.2   162.5   127.0
-insertion delay, latest port register       252.1   182.0   142.8
-insertion delay, mean of port registers     242.5   173.7   135.2
-skew between port registers                 26.0    19.5    15.7
-port register farthest from the flop mean   14.6    10.6    8.1
-skew over all 12,442 flops                  40.0    32.8    28.1
-mean insertion delay, the 18 macros         212.9   153.1   119.6
-worst transition at a clock tree pin        58.1    41.8    35.3
+insertion delay, earliest port register     220.5   158.2   122.4
+insertion delay, latest port register       262.2   187.8   146.2
+insertion delay, mean of port registers     238.9   170.9   132.8
+skew between port registers                 41.7    29.6    23.8
+port register farthest from the flop mean   28.2    19.9    15.2
+skew over all 12,494 flops (52 spares)      42.9    30.9    24.8
+mean insertion delay, the 18 macros         219.5   157.7   123.0
+worst transition at a clock tree pin        56.9    44.1    39.9
 ==========================================  ======  ======  ======
 
 The macros are clocked ahead of the registers on purpose (:doc:`spec`, section Clocking). Sign-off's
-timing run on the same layout (``report.json`` of run r13) puts the mean arrival that the budgets count
-from at 239.7, 172.5 and 135.0 ps at SS, TT and FF. The constraints
+timing run on the same layout (``report.json`` of run r14) puts the clock arrival that the budgets count
+from at 232.8, 167.3 and 130.7 ps at SS, TT and FF. The constraints
 hold every pin of the tree to a transition of 65 ps in both modes (``set_max_transition -clock_path``), and
-sign-off's bar is 60 ps at the clock pins at TT, where run r13 has 35.4 ps. These figures assume ``clk``
+sign-off's bar is 60 ps at the clock pins at TT, where run r14 has 36.0 ps. These figures assume ``clk``
 driven by a ``BUFx4_ASAP7_75t_L``, like every input, and a slower edge at the pin adds to the insertion
 delay.
 
@@ -89,26 +89,26 @@ Port budgets
 ------------
 
 Every interface meets its budget. The table gives the worst slack of each interface's port paths in run
-r13, func mode, in ps, with setup at SS and hold at FF, the worse of the two hold corners. Source:
-``make port-slack``, a timer session on the final layout with sign-off's parasitics of run r13 and
+r14, func mode, in ps, with setup at SS and hold at FF, the worse of the two hold corners. Source:
+``make port-slack``, a timer session on the final layout with sign-off's parasitics of run r14 and
 ``constraints/armavir_rte_func.sdc``, one search for the inputs and one for the outputs of each interface.
 
 =============  ========  ============  ===========  =============================================
 Interface      Budget    Setup, SS     Hold, FF     Worst setup path
 =============  ========  ============  ===========  =============================================
-west, in       400       +66.7         +7.2         ``up_ready`` to a retire clock gate
-west, out      400       +115.0        +57.9        reset synchronizer to ``up_valid``
-east, in       550       +106.9        +15.8        ``lane1_ready`` to a lane buffer clock gate
-east, out      550       +100.7        +46.7        reset synchronizer to ``lane0_valid``
-south, in      500       +129.7        +3.8         ``ack3_valid`` to an ack port clock gate
-south, out     500       +100.2        +68.2        reset synchronizer to ``ack0_ready``
+west, in       400       +56.6         +9.0         ``up_ready`` to a retire clock gate
+west, out      400       +132.0        +54.5        reset synchronizer to ``up_valid``
+east, in       550       +72.4         +12.3        ``lane1_ready`` to a lane buffer clock gate
+east, out      550       +91.0         +45.7        reset synchronizer to ``lane1_valid``
+south, in      500       +156.2        +6.8         ``ack3_data[59]`` to an ack port register
+south, out     500       +81.9         +77.0        reset synchronizer to ``ack3_ready``
 =============  ========  ============  ===========  =============================================
 
-Over the whole block, sign-off's timing in run r13 gives a worst setup slack of +38.8 ps at SS (the
-count bank 4 read into A4, an estimate, because it runs through a macro) and a worst hold slack of +1.9 ps
-at FF in func mode. The hold repair works every end up to a margin of 2.6 ps beyond the constraints'
-uncertainty and OCV, so several port inputs end a few ps above the limit (``ack3_data`` +3.8 ps at FF);
-the constraints' 8 ps hold uncertainty is still behind them. The port registers sit within 14.6 ps of the
+Over the whole block, sign-off's timing in run r14 gives a worst setup slack of +34.9 ps at SS (a count
+bank's read into its read-modify-write registers, an estimate, because it runs through a macro) and a worst
+hold slack of +1.3 ps at FF in func mode. The hold repair works every end up to a margin of 2.6 ps beyond the constraints'
+uncertainty and OCV, so several port inputs end a few ps above the limit (``ack1_data`` +6.8 ps at FF);
+the constraints' 8 ps hold uncertainty is still behind them. The port registers sit within 28.2 ps of the
 flops' mean clock arrival at SS (the
 project's limit is 50 ps), so a neighbour that times its side against that mean sees every port register
 close to it.
@@ -135,8 +135,8 @@ every input                               no transfer, since every valid and rea
 ``rst_n`` reaches the valid and ready outputs through gates, without a clock edge, so a glitch on
 ``rst_n`` drops them at once. A valid that is high when ``rst_n`` falls goes low without a transfer, so the
 neighbours should be reset together with the block. The constraints bound every path from ``rst_n`` at
-1,000 ps in func mode, the neighbour's budget included for a path to an output (slack +100.2 ps at SS to
-``ack0_ready`` in sign-off's timing of run r13), and at 7,000 ps in the shift mode. There is no hold check on ``rst_n``.
+1,000 ps in func mode, the neighbour's budget included for a path to an output (met in sign-off's timing
+of run r14), and at 7,000 ps in the shift mode. There is no hold check on ``rst_n``.
 
 A reset disables every context, clears every count, flag and counter and sets TIMEOUT to 4096. The SRAMs are
 not reset, so the engine must configure each context again. It must also pick first sequence numbers far
@@ -147,11 +147,12 @@ Scan
 ----
 
 Every flop but the two synchronizer flops is a scan flop, stitched into 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. In run r13 the chains hold 12,440 flops, stitched after the clock tree in the order of
-its leaves. Chains 0 to 7 have 778 flops and chains 8 to 15
+``scan_out[i]``. In run r14 the chains hold 12,440 flops, stitched after the clock tree in the order of
+its leaves. The 52 spare flops (:doc:`spec`, section Spare cells) are in no chain; a register that a
+metal-only fix builds in one has no scan access. Chains 0 to 7 have 778 flops and chains 8 to 15
 have 777, and chains 8 to 15 invert the data once on the way, so their bits come out inverted. Loading a
 pattern therefore takes 778 shift cycles, 7.78 us at 100 MHz. Source: ``scripts/scan_chains.py`` on the
-routed netlist of run r13 (the chain table that ``make scan-shift`` writes). The scan shift check on that
+routed netlist of run r14 (the chain table that ``make scan-shift`` writes). The scan shift check on that
 netlist shifts 1,560 cycles and compares 12,520 bits, every bit that has passed through a whole chain
 (16 x 1,560 less the 12,440 flops).
 
@@ -165,17 +166,16 @@ cycle, every functional port. The minimum delays are 0, so hold is checked at ev
 derivation is in :doc:`spec`, section "Port budgets".
 
 ====================================  ==========  ==========  ==========
-Figure, shift mode, run r13            SS          TT          FF
+Figure, shift mode, run r14            SS          TT          FF
 ====================================  ==========  ==========  ==========
-setup slack, worst register            +5,826 ps   +6,152 ps   +6,314 ps
-setup slack, worst output              +3,574 ps   +3,704 ps   +3,777 ps
-hold slack, worst endpoint             +17.6 ps    +9.2 ps     +1.9 ps
+setup slack, worst endpoint            +3,597 ps   +3,720 ps   +3,791 ps
+hold slack, worst endpoint             +17.3 ps    +9.1 ps     +1.3 ps
 ====================================  ==========  ==========  ==========
 
-Source: sign-off's timing in run r13 (``report.json``). The worst setup paths start at ``scan_en`` and end at a
-clock gate's test enable. The scan inputs reach the first flop of each chain through a delay cell that the
-ECO puts in their port buffers' place, because through a plain buffer that path missed hold by up to 19 ps
-(``runs/r08_shift_mode.rst``); in run r10 it had +60.2 ps at SS and +25.1 ps at FF.
+Source: sign-off's timing in run r14 (``report.json``). The scan inputs reach the first flop of each chain
+through a delay cell, because through a plain buffer that path missed hold by up to 19 ps
+(``runs/r08_shift_mode.rst``): in place of the port buffer where the first flop is near, and beside the
+first flop, behind the port buffer, where it is far (7 of the 16 chains in run r14).
 
 Power
 -----
@@ -184,17 +184,17 @@ The supply pins are the block's M9 straps, VDD and VSS alternating, running the 
 (:doc:`floorplan`, table "Supply pins"). The drop figures below assume that the chip feeds every strap.
 
 =================================  ===============================================
-Figure, run r13                    Value
+Figure, run r14                    Value
 =================================  ===============================================
 power on the workload, TT          109.3 mW (estimate)
 of which macros                    96.4 mW, 52.0 of it the full-load allowance
-standard cells                     12.91 mW, 3.74 of it the clock tree
+standard cells                     12.95 mW, 3.78 of it the clock tree
 static drop, VDD                   0.97% (6.81 mV), at child bank 4
-static drop, VSS                   0.92% (6.45 mV), at child bank 3
+static drop, VSS                   0.92% (6.44 mV), at child bank 3
 limit, each rail                   2% of the supply
 =================================  ===============================================
 
-Both figures come from sign-off's power and IR checks in run r13. The power is an estimate because the
+Both figures come from sign-off's power and IR checks in run r14. The power is an estimate because the
 macro views are typical only. The drop is the block's own, fed at all of its M9 straps. The chip adds its
 own grid, bump and package drop on top, so the block's share of the chip's 2% is still to be agreed.
 
@@ -233,11 +233,11 @@ Hand-off views
      - ``armavir_rte_func.sdc``, ``armavir_rte_shift.sdc``
      - copies of ``constraints/``
 
-Against the routed layout at SS (``make views-ports``, run r13), the SS model's setup and hold figures agree
-within 3.0 ps at each interface's worst pin, and within 18.3 ps at every input pin (``in_valid`` hold).
-Its clock-to-output arcs carry no derate, since the chip's timer applies its own; with the 5% derates put on
-them they lie within 2.8 ps of the layout's at every output. The figures are in
-``runs/r13_release_1_1.rst``. The timing models cover the func mode only. The constraints set the port budgets with ``at_mean_arrival``
+Against the routed layout at SS (``make views-ports``, run r14), the SS model's setup and hold figures agree
+within 13.9 ps at each interface's worst pin (``ack3_data[46]`` setup, the model 13.9 ps optimistic; every
+other interface within 4.3 ps), and within 16.7 ps at every input pin (``in_valid`` hold). Its
+clock-to-output arcs carry no derate, since the chip's timer applies its own; with the 5% derates put on
+them they lie within 5.7 ps of the layout's at every output. The timing models cover the func mode only. The constraints set the port budgets with ``at_mean_arrival``
 from the sign-off helper (``/opt/signoff/sdc.tcl``), which the chip's timer needs as well, or the budgets
 must be restated against the clock with the block's mean insertion delay added.
 
@@ -252,9 +252,12 @@ Known limits
   child fail silently. TIMEOUT is 4096 cycles after reset.
 * The ack latency bound of 6 cycles holds only when a bank's acks do not compete with issue writes in every
   cycle (:doc:`interface`, section "Requests that meet").
-* Global routing of the closing layout ends with two gcell edges one track over the capacity it may use,
+* Global routing of the closing layout ends with one gcell edge one track over the capacity it may use,
   with physical tracks free; detailed routing is clean. The tight places are the context table's east pin
-  edge and the strip under the count banks beside the grid's M5 strap at x = 99.8 um
-  (``runs/r12_hold_and_clock_power.rst``, section Global route; usage per layer in
-  ``runs/r13_release_1_1.rst``). A change ahead of global routing should be judged there first.
+  edge, the strip under the count banks beside the grid's M5 strap at x = 99.8 um and, in release 1.2, the
+  pin edge of child bank 5 (``runs/r12_hold_and_clock_power.rst``, section Global route; usage per layer in
+  ``runs/r14_release_1_2.rst``). A change ahead of global routing should be judged there first.
+* The block carries 676 spare cells in 52 clusters for metal-only fixes (:doc:`spec`, section Spare cells;
+  ``eco/README.rst``); a fix made with them leaves the base layers and the clock tree as they are, and a
+  register built in a spare flop has no scan access.
 * The GDS has empty SRAM cells, so the chip must merge the macro layouts from wherever it takes them.
