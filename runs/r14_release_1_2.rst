@@ -135,3 +135,17 @@ Port hold at FF (``make port-slack``)
 
 The least hold slack at FF at each input interface: south (ack data) +6.8 ps, east (lane ready) +12.3 ps;
 outputs at least +45.7 ps.
+
+Release run
+-----------
+
+Commit 244a394 was cloned beside the locked folder with ``build/`` empty and built and signed off with
+``make signoff`` (synthesis to GDS, the views, the project's own checks, the latency run, then the whole
+sign-off) in 22 minutes. Its final DEF is byte for byte the one signed off above, and the run ended::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  faults       5 of 5 items passed, 66 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS armavir_rte: 31 passed; not applicable: frozen, antenna, levels
+
+CI (``.ci/run``) on another clean clone of the same commit passed in 8.4 minutes.
