@@ -2,12 +2,14 @@
 # Poppy exits 0 on a bench failure, so every run is judged by the last line of its log.
 
 SIM_SEED ?= 1
+# the func clock of the configuration, from its constraints (top Makefile)
+CLOCK_PERIOD_NS ?= 1
 SIM_RUNS = config fanout backpressure acks flush timeout reset latency workload random-1 random-2 model
 
 # bench runs, one a plusargs entry of design.json
 define sim_bench
 	@mkdir -p build/sim
-	@poppy sim -f tb/bench.f --top armavir_rte_tb --seed $(SIM_SEED) $(1) +period_ns=1 > build/sim/$@.log 2>&1; \
+	@poppy sim -f tb/bench.f --top armavir_rte_tb --seed $(SIM_SEED) $(1) +period_ns=$(CLOCK_PERIOD_NS) > build/sim/$@.log 2>&1; \
 	  status=$$?; last=$$(tail -n 1 build/sim/$@.log); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$@: BENCH PASS"; \
 	  else tail -5 build/sim/$@.log; echo "$@: failed (exit $$status)"; exit 1; fi
@@ -51,7 +53,7 @@ SIM_BENCH_FILES = rtl/rte_pkg.sv tb/rte_tb_if.sv tb/rte_tb_pkg.sv tb/rte_env_pkg
 sim-latency-routed: $(FLOW_BUILD)/final/final.v $(SIM_CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/latency
 	@$(SIM_NETLIST) +incdir+tb $(SIM_NETLIST_FINAL) $(SIM_BENCH_FILES) --top armavir_rte_tb --seed $(SIM_SEED) \
-	  +test=latency +period_ns=1 > $(CHECKS_BUILD)/latency/routed.log 2>&1; \
+	  +test=latency +period_ns=$(CLOCK_PERIOD_NS) > $(CHECKS_BUILD)/latency/routed.log 2>&1; \
 	  status=$$?; last=$$(tail -n 1 $(CHECKS_BUILD)/latency/routed.log); \
 	  grep -E '^(latency|FIGURE|out-of-order|test latency)' $(CHECKS_BUILD)/latency/routed.log; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$@: BENCH PASS"; \
