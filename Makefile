@@ -2,7 +2,24 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-CONFIG := signoff/armavir_rte.toml
+
+# Configuration: the 1.0 GHz block by default; GRADE=1100mhz builds and signs off the 1.1 GHz speed grade
+# (doc/spec.rst, Speed grades) from the same RTL, with its own constraints, settings overlay and build folder.
+GRADE ?=
+GRADES := 1100mhz
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error unknown GRADE $(GRADE); the grades are $(GRADES))
+endif
+endif
+CONFIG_NAME := armavir_rte$(if $(GRADE),_$(GRADE))
+CONFIG := signoff/$(CONFIG_NAME).toml
+FLOW_BUILD := build/$(CONFIG_NAME)
+CHECKS_BUILD := build/checks$(if $(GRADE),_$(GRADE))
+SIGNOFF_BUILD := build/signoff/$(CONFIG_NAME)
+# the func clock in ns, from the configuration's constraints, for the bench runs and the grade's design description
+CLOCK_PERIOD_NS := $(shell awk '$$1 == "create_clock" { for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) / 1000 }' \
+  constraints/$(CONFIG_NAME)_func.sdc)
 
 .PHONY: all ci test signoff model clean
 all: final
@@ -12,22 +29,39 @@ include tools/sim.mk
 include flow/flow.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/constraints.mk
+
+# A grade's design description is the block's, with the clock of the grade's constraints, so that the bench and
+# the power workload run at the grade's period.
+SIGNOFF_DESIGN = $(if $(GRADE),$(FLOW_BUILD)/design.json,design.json)
+$(FLOW_BUILD)/design.json: design.json constraints/$(CONFIG_NAME)_func.sdc
+	@mkdir -p $(@D)
+	@$(PYTHON) -c "import json; d = json.load(open('design.json')); \
+	  [c.update(period_ns=$(CLOCK_PERIOD_NS), target_ns=$(CLOCK_PERIOD_NS)) for c in d['clocks'] if c['port'] == 'clk']; \
+	  d['flow']['sdc'] = ['constraints/$(CONFIG_NAME)_func.sdc']; json.dump(d, open('$@', 'w'), indent=2)"
 
 # sign-off checks that need only the sources
-signoff-sources:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/sources
+signoff-sources: $(SIGNOFF_DESIGN)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_BUILD)_sources
 
 # constraints and taps on the placed layout
-signoff-early: $(FLOW_BUILD)/placed/placed.odb
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/placed/placed.def --out build/signoff/early
+signoff-early: $(FLOW_BUILD)/placed/placed.odb $(SIGNOFF_DESIGN)
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/placed/placed.def --out $(SIGNOFF_BUILD)_early
 
 # reference model
 model-test:
 	$(PYTHON) -m pytest -q model
 
-# what CI runs on every landing
+# the lock of the locked limits and bench, for one configuration
+signoff-lock: $(SIGNOFF_DESIGN)
+	signoff run $(CONFIG) --only lock --out $(SIGNOFF_BUILD)_lock
+
+# What CI runs on every landing: the 1.0 GHz block, then the grade's lock, constraints and flow to placement
 ci: signoff-sources model-test placed floorplan-check floorplan-check-bad spare-report-placed spare-report-bad equiv-placed \
-  signoff-early
+  constraints-check constraints-check-bad signoff-early
+	$(MAKE) GRADE=1100mhz ci-grade
+
+ci-grade: signoff-lock placed constraints-check floorplan-check spare-report-placed equiv-placed signoff-early
 
 test: ci
 
@@ -35,8 +69,8 @@ test: ci
 # checks on the final layout; without it this target stops rather than skip them. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final views floorplan-check own-checks sim-latency-routed
+signoff: final views floorplan-check constraints-check own-checks sim-latency-routed $(SIGNOFF_DESIGN)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/armavir_rte build/signoff build/sim
+	rm -rf build/armavir_rte build/armavir_rte_1100mhz build/signoff build/sim

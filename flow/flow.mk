@@ -3,13 +3,20 @@
 
 DESIGN ?= armavir_rte
 INFLIGHT ?= 8
-FLOW_BUILD ?= build/$(DESIGN)
+GRADE ?=
+CONFIG_NAME ?= $(DESIGN)$(if $(GRADE),_$(GRADE))
+FLOW_BUILD ?= build/$(CONFIG_NAME)
 FLOW_RTL ?= rtl/rte_pkg.sv $(filter-out rtl/rte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
-FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(FLOW_FUNC_SDC)
+FLOW_FUNC_SDC ?= constraints/$(CONFIG_NAME)_func.sdc
+FLOW_SHIFT_SDC ?= constraints/$(CONFIG_NAME)_shift.sdc
+# The settings shared by every configuration, then the grade's overlay, which sets only what differs
+FLOW_SETTINGS = flow/settings.tcl $(if $(GRADE),flow/settings_$(GRADE).tcl)
+FLOW_COMMON = flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_FUNC_SDC)
 FLOW_LOGS = $(FLOW_BUILD)/logs
 
 export FLOW_BUILD
+export FLOW_GRADE = $(GRADE)
+export FLOW_CONFIG_NAME = $(CONFIG_NAME)
 export FLOW_SDC = $(FLOW_FUNC_SDC)
 export FLOW_NETLIST = $(FLOW_BUILD)/synth/synth.v
 
@@ -63,7 +70,7 @@ synth: $(FLOW_BUILD)/synth/synth.v
 
 # floorplan and scan targets on the placed design
 floorplan-check: $(FLOW_BUILD)/placed/placed.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/placed/placed.def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/placed/placed.def --settings $(FLOW_SETTINGS) \
 	  --pin-order flow/pin_order.txt --netlist $(FLOW_BUILD)/synth/synth.v
 
 # picture of a stage, for instance: make picture-placed
@@ -132,32 +139,33 @@ final: $(FLOW_BUILD)/final/final.gds $(FLOW_FINAL)
 # its own, and copies of the GDS, the routed netlist and the constraints of both modes
 FLOW_VIEWS = $(FLOW_BUILD)/views
 FLOW_VIEW_CORNERS = SS TT FF
-FLOW_VIEW_FILES = $(FLOW_VIEWS)/$(DESIGN).lef \
-  $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(DESIGN)_$(corner).lib $(FLOW_VIEWS)/$(DESIGN)_$(corner).spef) \
-  $(FLOW_VIEWS)/$(DESIGN).gds $(FLOW_VIEWS)/$(DESIGN).v $(FLOW_VIEWS)/$(DESIGN)_func.sdc $(FLOW_VIEWS)/$(DESIGN)_shift.sdc
+FLOW_VIEW_FILES = $(FLOW_VIEWS)/$(CONFIG_NAME).lef \
+  $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(CONFIG_NAME)_$(corner).lib $(FLOW_VIEWS)/$(CONFIG_NAME)_$(corner).spef) \
+  $(FLOW_VIEWS)/$(CONFIG_NAME).gds $(FLOW_VIEWS)/$(CONFIG_NAME).v $(FLOW_VIEWS)/$(CONFIG_NAME)_func.sdc \
+  $(FLOW_VIEWS)/$(CONFIG_NAME)_shift.sdc
 
-$(FLOW_VIEWS)/$(DESIGN).lef: $(FLOW_BUILD)/eco/eco.odb flow/views.tcl $(FLOW_COMMON) FORCE
+$(FLOW_VIEWS)/$(CONFIG_NAME).lef: $(FLOW_BUILD)/eco/eco.odb flow/views.tcl $(FLOW_COMMON) FORCE
 	@if $(unchanged); then echo "views lef: inputs unchanged"; else \
 	  mkdir -p $(FLOW_VIEWS) $(FLOW_LOGS); echo "views lef"; \
 	  VIEW=lef $(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/views_lef.log 2>&1 || { tail -30 $(FLOW_LOGS)/views_lef.log; exit 1; }; \
 	  $(record); fi
 
-$(FLOW_VIEWS)/$(DESIGN)_%.lib: private STAMP_OUTPUTS = $(FLOW_VIEWS)/$(DESIGN)_$*.spef
-$(FLOW_VIEWS)/$(DESIGN)_%.lib: $(FLOW_BUILD)/eco/eco.odb flow/views.tcl $(FLOW_COMMON) FORCE
+$(FLOW_VIEWS)/$(CONFIG_NAME)_%.lib: private STAMP_OUTPUTS = $(FLOW_VIEWS)/$(CONFIG_NAME)_$*.spef
+$(FLOW_VIEWS)/$(CONFIG_NAME)_%.lib: $(FLOW_BUILD)/eco/eco.odb flow/views.tcl $(FLOW_COMMON) FORCE
 	@if $(unchanged); then echo "views $*: inputs unchanged"; else \
 	  mkdir -p $(FLOW_VIEWS) $(FLOW_LOGS); echo "views $*"; \
 	  VIEW=$* $(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -30 $(FLOW_LOGS)/views_$*.log; exit 1; }; \
 	  $(record); fi
 
 # each corner's SPEF comes with its Liberty
-$(FLOW_VIEWS)/$(DESIGN)_%.spef: $(FLOW_VIEWS)/$(DESIGN)_%.lib ;
+$(FLOW_VIEWS)/$(CONFIG_NAME)_%.spef: $(FLOW_VIEWS)/$(CONFIG_NAME)_%.lib ;
 
 # copies, made again whenever their content differs
-$(FLOW_VIEWS)/$(DESIGN).gds: $(FLOW_BUILD)/final/final.gds FORCE
+$(FLOW_VIEWS)/$(CONFIG_NAME).gds: $(FLOW_BUILD)/final/final.gds FORCE
 	@mkdir -p $(@D) && cmp -s $< $@ || cp $< $@
-$(FLOW_VIEWS)/$(DESIGN).v: $(FLOW_BUILD)/final/final.v FORCE
+$(FLOW_VIEWS)/$(CONFIG_NAME).v: $(FLOW_BUILD)/final/final.v FORCE
 	@mkdir -p $(@D) && cmp -s $< $@ || cp $< $@
-$(FLOW_VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc FORCE
+$(FLOW_VIEWS)/$(CONFIG_NAME)_%.sdc: constraints/$(CONFIG_NAME)_%.sdc FORCE
 	@mkdir -p $(@D) && cmp -s $< $@ || cp $< $@
 
 .PHONY: views

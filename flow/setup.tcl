@@ -1,8 +1,13 @@
 # Shared set-up of the layout stages: libraries, loading and saving, and the checks every stage runs
 
 source [file join [file dirname [info script]] settings.tcl]
+# A speed grade's overlay sets only the settings in which the grade differs (flow/settings_GRADE.tcl).
+set grade [expr {[info exists env(FLOW_GRADE)] ? $env(FLOW_GRADE) : ""}]
+if {$grade ne ""} { source [file join [file dirname [info script]] settings_$grade.tcl] }
 
 set design armavir_rte
+# the configuration's name, which the hand-off views carry: armavir_rte, or armavir_rte_GRADE
+set config_name [expr {$grade eq "" ? $design : "${design}_$grade"}]
 set platform $env(FLOW_HOME)/platforms/asap7
 set build $env(FLOW_BUILD)
 set constraints $env(FLOW_SDC)

@@ -21,8 +21,17 @@ class CheckError(Exception):
     pass
 
 
-def read_settings(path):
-    """Reads the plain 'set name value' lines of the flow's settings."""
+def read_settings(paths):
+    """Reads the plain 'set name value' lines of the flow's settings: the shared file, then a grade's overlay,
+    whose values take the place of the shared ones."""
+    settings = {}
+    for path in paths:
+        settings.update(read_settings_file(path))
+    return settings
+
+
+def read_settings_file(path):
+    """Reads the plain 'set name value' lines of one settings file."""
     settings = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -219,7 +228,7 @@ def check(args):
                 "scan_chains", "scan_balance", "signal_layers", "top_signal_layer", "supply_pin_layer",
                 "max_placed_utilization", "reset_sync_flops"):
         if key not in settings:
-            raise CheckError(f"{args.settings}: setting {key} is missing")
+            raise CheckError(f"{' '.join(args.settings)}: setting {key} is missing")
 
     lefs = args.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                      "platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef")))
@@ -588,7 +597,8 @@ def reaches_port(net, port, design, components, drives, loads):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
-    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="flow settings (Tcl): flow/settings.tcl, then a grade's overlay if any")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--pin-order", required=True, help="pin order file that the floorplan places the pins from")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and macros)")

@@ -39,7 +39,7 @@ clock-skew: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v
 	@mkdir -p $(CHECKS_BUILD)/skew
 	@rm -f $(CHECKS_BUILD)/skew/*.rpt
 	@for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  env $(CHECK_SKEW_INPUTS) CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	  env $(CHECK_SKEW_INPUTS) CHECK_SDC=constraints/$(CONFIG_NAME)_$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	    CHECK_REPORT=$(CHECKS_BUILD)/skew/$${mode}_$$corner.rpt openroad -exit -no_init scripts/clock_skew.tcl \
 	    > $(CHECKS_BUILD)/skew/$${mode}_$$corner.log 2>&1 & \
 	done; done; wait
@@ -67,7 +67,7 @@ clock-skew-bad: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v
 SPARE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-spare_report = $(PYTHON) scripts/spare_report.py --def $(1) --lef $(SPARE_LEFS) --settings flow/settings.tcl
+spare_report = $(PYTHON) scripts/spare_report.py --def $(1) --lef $(SPARE_LEFS) --settings $(FLOW_SETTINGS)
 
 .PHONY: spare-report spare-report-placed spare-report-bad
 spare-report: $(FLOW_BUILD)/final/final.def
@@ -173,3 +173,14 @@ grt-usage: $(FLOW_BUILD)/eco/eco.odb
 	@for name in flow probe; do \
 	  $(PYTHON) scripts/grt_usage.py --folder $(CHECKS_BUILD)/grt/$$name --log $(CHECKS_BUILD)/grt/$$name.log \
 	    --label "$(GRT_RUN), $$name reserve" || exit 1; done | tee $(CHECKS_BUILD)/grt/usage.txt
+
+# Worst setup slack by class of path (count-bank read-modify-write, lookup to lanes, retire bitmap, ports) at
+# CLASS_STAGE: placed, grt or eco (the final layout with its SPEF); a report, not a check
+CLASS_STAGE ?= grt
+.PHONY: path-classes
+path-classes: $(FLOW_BUILD)/$(CLASS_STAGE)/$(CLASS_STAGE).odb
+	@mkdir -p $(CHECKS_BUILD)/paths
+	@CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(FLOW_BUILD)/final/final.spef CLASS_OUT=$(CHECKS_BUILD)/paths/$(CLASS_STAGE).txt \
+	  $(PNR_RUN) scripts/path_classes.tcl > $(CHECKS_BUILD)/paths/$(CLASS_STAGE).log 2>&1 \
+	  || { tail -20 $(CHECKS_BUILD)/paths/$(CLASS_STAGE).log; exit 1; }
+	@cat $(CHECKS_BUILD)/paths/$(CLASS_STAGE).txt

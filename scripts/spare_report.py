@@ -22,25 +22,36 @@ REGISTER = re.compile(r"^(SDFH|SDFL|DFF|ASYNC_DFF|DHLx|DLLx)")
 OUTPUTS = ("Y", "QN", "Q", "H", "L", "CON", "SN")
 
 
-def read_spare_settings(path):
-    """The spare kinds with their masters and counts, the flop, the tie masters and spare_reach from settings.tcl."""
-    with open(path) as handle:
-        text = handle.read()
+def read_spare_settings(paths):
+    """The spare kinds with their masters and counts, the flop, the tie masters and spare_reach from the settings:
+    the shared file, then a grade's overlay, whose lines take the place of the shared ones."""
+    texts = []
+    for path in paths:
+        with open(path) as handle:
+            texts.append((path, handle.read()))
+    where = " ".join(paths)
+
+    def last(pattern):
+        found = None
+        for _, text in texts:
+            found = list(re.finditer(pattern, text, re.M))[-1:] or found
+        return found[0] if found else None
+
     lists = {}
     for key in ("spare_kinds", "spare_masters", "spare_counts"):
-        found = re.search(rf"^set {key} \{{([^{{}}]*)\}}", text, re.M)
+        found = last(rf"^set {key} \{{([^{{}}]*)\}}")
         if not found:
-            raise CheckError(f"{path}: no {key} list")
+            raise CheckError(f"{where}: no {key} list")
         lists[key] = found.group(1).split()
     if not len(lists["spare_kinds"]) == len(lists["spare_masters"]) == len(lists["spare_counts"]):
-        raise CheckError(f"{path}: spare_kinds, spare_masters and spare_counts differ in length")
+        raise CheckError(f"{where}: spare_kinds, spare_masters and spare_counts differ in length")
     kinds = {kind: {"master": master, "count": int(count)}
              for kind, master, count in zip(lists["spare_kinds"], lists["spare_masters"], lists["spare_counts"])}
     values = {}
     for key in ("spare_flop", "spare_tie_high", "spare_tie_low", "spare_reach"):
-        found = re.search(rf"^set {key} (\S+)", text, re.M)
+        found = last(rf"^set {key} (\S+)")
         if not found:
-            raise CheckError(f"{path}: no {key}")
+            raise CheckError(f"{where}: no {key}")
         values[key] = found.group(1)
     return kinds, values
 
@@ -49,7 +60,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True, help="layout DEF (placed or routed)")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for the cells' sizes")
-    parser.add_argument("--settings", required=True, help="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="flow/settings.tcl, then a grade's overlay (flow/settings_GRADE.tcl) if any")
     parser.add_argument("--report", help="write the report here as well")
     args = parser.parse_args()
 

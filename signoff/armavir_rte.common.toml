@@ -1,15 +1,7 @@
-# armavir_rte sign-off settings shared by the release configuration (armavir_rte.toml) and the metal-only ECO
-# drill's (armavir_rte_drill.toml): the limits, modes, macros, scan, crossings, port budgets of the shift mode,
-# power and the interface's unused fields
-include = "signoff/armavir_rte.limits.toml"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/armavir_rte_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/armavir_rte_shift.sdc"]
+# armavir_rte sign-off settings shared by every configuration of the block: the 1.0 GHz release
+# (armavir_rte.toml), its metal-only ECO drill (armavir_rte_drill.toml) and the 1.1 GHz speed grade
+# (armavir_rte_1100mhz.toml): macros, scan, crossings, port budgets of the shift mode, power and the interface's
+# unused fields. Each configuration includes its own limits and names its own constraints.
 
 # macros, with the project's own simulation models
 [[macro]]

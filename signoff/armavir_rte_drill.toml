@@ -2,8 +2,16 @@
 # spare cells alone, judged against the RTL with eco/drill.patch applied. Run it with
 #   signoff run signoff/armavir_rte_drill.toml --only logic,timing,layout,decks --out build/signoff/drill
 # The function group is left out: the locked bench checks the released behavior, not the patched one.
-include = "signoff/armavir_rte.common.toml"
+include = ["signoff/armavir_rte.limits.toml", "signoff/armavir_rte.common.toml"]
 design = "build/eco_drill/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/armavir_rte_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/armavir_rte_shift.sdc"]
 
 [files]
 synth = "build/eco_drill/synth/synth.v"
