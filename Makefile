@@ -30,6 +30,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/constraints.mk
+include scripts/pictures.mk
 
 # A grade's design description is the block's, with the clock of the grade's constraints, so that the bench and
 # the power workload run at the grade's period.
