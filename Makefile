@@ -53,16 +53,16 @@ signoff-early: $(FLOW_BUILD)/placed/placed.odb $(SIGNOFF_DESIGN)
 model-test:
 	$(PYTHON) -m pytest -q model
 
-# the lock of the locked limits and bench, for one configuration
-signoff-lock: $(SIGNOFF_DESIGN)
-	signoff run $(CONFIG) --only lock --out $(SIGNOFF_BUILD)_lock
+# the locked limits and bench, and the configuration's design description
+signoff-design: $(SIGNOFF_DESIGN)
+	signoff run $(CONFIG) --only lock,design --out $(SIGNOFF_BUILD)_design
 
 # What CI runs on every landing: the 1.0 GHz block, then the grade's lock, constraints and flow to placement
 ci: signoff-sources model-test placed floorplan-check floorplan-check-bad spare-report-placed spare-report-bad equiv-placed \
   constraints-check constraints-check-bad signoff-early
 	$(MAKE) GRADE=1100mhz ci-grade
 
-ci-grade: signoff-lock placed constraints-check floorplan-check spare-report-placed equiv-placed signoff-early
+ci-grade: signoff-design placed constraints-check floorplan-check spare-report-placed equiv-placed signoff-early
 
 test: ci
 
