@@ -50,7 +50,7 @@ scan_order_chains $scan_chains $reports/scan_chains.txt
 
 # macro clocks ahead of the registers'
 source [file join [file dirname [info script]] macro_clocks.tcl]
-advance_macro_clocks $macro_clock_levels $macro_clock_slew $reports/macro_clocks.txt
+advance_macro_clocks $macro_clock_levels $macro_clock_slew $reports/macro_clocks.txt $macro_clock_upsize
 
 # The port budgets count from the mean arrival at the registers, which exists only now.
 set clock_tree_built 1

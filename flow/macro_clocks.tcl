@@ -33,12 +33,22 @@ proc macro_clock_mover {iterm} {
   return $iterm
 }
 
-proc advance_macro_clocks {levels slew_limit report} {
+# The next size of a clock buffer or clock gate, or nothing at the largest.
+proc larger_clock_master {master} {
+  if {![regexp {^(BUF|ICG)x([0-9a-z]+)_ASAP7_75t_(L|SL)$} $master -> family size flavor]} { return "" }
+  set sizes [expr {$family eq "BUF" ? $::clock_buffer_sizes : $::clock_gate_sizes}]
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0 || $index == [llength $sizes] - 1} { return "" }
+  return ${family}x[lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavor
+}
+
+proc advance_macro_clocks {levels slew_limit report {upsize 0}} {
   set block [ord::get_db_block]
   set file [open $report w]
   set moves 0
   set removed 0
   set refused 0
+  set upsized {}
   set pins 0
   set macros {}
   foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
@@ -64,12 +74,30 @@ proc advance_macro_clocks {levels slew_limit report} {
         # A net higher up spans more of the die: the move stands only if the gate's clock pin keeps its slew.
         estimate_parasitics -placement
         set slew [get_property [get_pins $mover_name] slew_max]
+        # Where the slew is over, the new net's driver may take up to $upsize larger sizes to carry the gate;
+        # without that, a gate whose move misses by a few ps stays balanced with the registers and its macro's
+        # inputs need hold cells (run r16).
+        set upper [[macro_clock_driver $parent] getInst]
+        set upper_master [[$upper getMaster] getName]
+        set steps 0
+        while {$slew > $slew_limit && $steps < $upsize} {
+          set larger [larger_clock_master [[$upper getMaster] getName]]
+          if {$larger eq ""} break
+          replace_cell [get_cells [$upper getName]] $larger
+          incr steps
+          estimate_parasitics -placement
+          set slew [get_property [get_pins $mover_name] slew_max]
+        }
         if {$slew > $slew_limit} {
+          if {$steps} { replace_cell [get_cells [$upper getName]] $upper_master }
           $mover disconnect
           $mover connect $net
           set note [format " (a level more gave %.1f ps at the gate)" $slew]
           incr refused
           break
+        }
+        if {$steps} {
+          lappend upsized "[$upper getName] $upper_master to [[$upper getMaster] getName]"
         }
         lappend passed "[$cell getName] ($master)"
         if {![macro_clock_loads $net]} {
@@ -82,8 +110,10 @@ proc advance_macro_clocks {levels slew_limit report} {
       puts $file "[$inst getName]/[[$iterm getMTerm] getName] by $mover_name: up [llength $passed]: [join $passed {, }]$note"
     }
   }
+  foreach line $upsized { puts $file "upsized for a move: $line" }
   close $file
   if {!$pins} { error "macro clocks: no macro clock pin found" }
   puts "macro clocks: $pins macro clock pins moved up $moves levels in all (at most $levels each); $refused moves refused\
-    for a slew over $slew_limit ps; $removed tree buffers left without a load removed"
+    for a slew over $slew_limit ps; [llength $upsized] tree drivers upsized for a move; $removed tree buffers left\
+    without a load removed"
 }

@@ -158,6 +158,9 @@ set macro_clock_levels 2
 # slew on the placement's estimate that a moved gate's clock pin may take: the tree builder's own aim at the
 # registers, so that the routed tree keeps the 65 ps limit
 set macro_clock_slew 50
+# larger sizes that the driver of a moved gate's new net may take to keep that slew; 0 in the 1.0 GHz layout,
+# which stays as released (release 1.2), though its count-bank write gates then stay put (run r16)
+set macro_clock_upsize 0
 set setup_margin 0
 # The ECO upsizes the driver of any clock net whose loads see more than the clock-path transition limit of the
 # constraints (set_max_transition -clock_path 65) less the margin, at SS on its extraction, to the next size.
