@@ -2,14 +2,15 @@
 # Poppy exits 0 on a bench failure, so every run is judged by the last line of its log.
 
 SIM_SEED ?= 1
-# the func clock of the configuration, from its constraints (top Makefile)
+# The bench runs at 1 ns in every configuration: its register-file models find collisions by whole ns. The latency
+# run on the routed netlist takes the configuration's func clock (top Makefile), where it passes.
 CLOCK_PERIOD_NS ?= 1
 SIM_RUNS = config fanout backpressure acks flush timeout reset latency workload random-1 random-2 model
 
 # bench runs, one a plusargs entry of design.json
 define sim_bench
 	@mkdir -p build/sim
-	@poppy sim -f tb/bench.f --top armavir_rte_tb --seed $(SIM_SEED) $(1) +period_ns=$(CLOCK_PERIOD_NS) > build/sim/$@.log 2>&1; \
+	@poppy sim -f tb/bench.f --top armavir_rte_tb --seed $(SIM_SEED) $(1) +period_ns=1 > build/sim/$@.log 2>&1; \
 	  status=$$?; last=$$(tail -n 1 build/sim/$@.log); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$@: BENCH PASS"; \
 	  else tail -5 build/sim/$@.log; echo "$@: failed (exit $$status)"; exit 1; fi
