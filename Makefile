@@ -32,13 +32,15 @@ include scripts/checks.mk
 include scripts/constraints.mk
 include scripts/pictures.mk
 
-# A grade's design description is the block's, with the clock of the grade's constraints, so that the bench and
-# the power workload run at the grade's period.
+# A grade's design description is the block's, with the grade's clock as the target and its constraints. The
+# bench keeps its 1 ns clock: its register-file models take a read and a write in one whole ns for a collision,
+# so under 1 ns most runs fail on collisions that are not there. The bench counts cycles, so its checks are the
+# same at either period, and the grade's power workload runs at the grade's period (signoff/armavir_rte_GRADE.toml).
 SIGNOFF_DESIGN = $(if $(GRADE),$(FLOW_BUILD)/design.json,design.json)
-$(FLOW_BUILD)/design.json: design.json constraints/$(CONFIG_NAME)_func.sdc
+$(FLOW_BUILD)/design.json: design.json constraints/$(CONFIG_NAME)_func.sdc Makefile
 	@mkdir -p $(@D)
 	@$(PYTHON) -c "import json; d = json.load(open('design.json')); \
-	  [c.update(period_ns=$(CLOCK_PERIOD_NS), target_ns=$(CLOCK_PERIOD_NS)) for c in d['clocks'] if c['port'] == 'clk']; \
+	  [c.update(target_ns=$(CLOCK_PERIOD_NS)) for c in d['clocks'] if c['port'] == 'clk']; \
 	  d['flow']['sdc'] = ['constraints/$(CONFIG_NAME)_func.sdc']; json.dump(d, open('$@', 'w'), indent=2)"
 
 # sign-off checks that need only the sources
