@@ -122,7 +122,7 @@ views-ports: $(FLOW_VIEWS)/$(DESIGN)_SS.lib $(FLOW_BUILD)/final/final.def $(FLOW
 
 # Worst slack of each interface's port paths at SS and FF, on the final layout with the parasitics of the last
 # whole sign-off; a report for the integration notes, so not part of own-checks
-PORT_SLACK_SPEF ?= build/signoff/armavir_rte/parasitics
+PORT_SLACK_SPEF ?= build/signoff/$(CONFIG_NAME)/parasitics
 .PHONY: port-slack
 port-slack: $(FLOW_BUILD)/final/final.def
 	@mkdir -p $(CHECKS_BUILD)/ports
