@@ -429,11 +429,24 @@ miss. Its margin is therefore how much worse extraction finds the endpoints that
 on the release 1.0 layout (run r11), of the 2,048 endpoints within 15 ps of the hold limit at FF on the
 global route's estimate, extraction found 99% within 2.56 ps of the estimate or better, the worst
 5.33 ps worse. The margin is 2.6 ps, that 99th percentile rounded up to 0.1 ps (``make hold-margin``
-derives it afresh on any layout); the 1% beyond it is left to the repair on extracted parasitics. On the
-release 1.1 layout (run r13) the same measure gives 1,425 endpoints within 15 ps, a 99th percentile of
-5.23 ps and a worst of 6.17 ps. The margin stays at 2.6 ps: a trial with 5.3 ps (run r12) put in 860 hold
-cells in place of 607 for the same power and 14 ps less setup slack, while at 2.6 ps the repair on
-extracted parasitics leaves every end met (+1.9 ps at FF in sign-off).
+derives it afresh on any layout); the 1% beyond it is left to the repair on extracted parasitics.
+
+The figure moves from layout to layout, so we take it again on each release's layout and keep 2.6 ps while
+the repair on extracted parasitics leaves every end met:
+
+=====================================  ==============  ===============  ===========  ===================
+Layout                                 ends in 15 ps   99th percentile  worst        sign-off hold, FF
+=====================================  ==============  ===============  ===========  ===================
+release 1.0 (r11)                      2,048           2.56 ps          5.33 ps      +9.5 ps
+release 1.1 (r13)                      1,425           5.23 ps          6.17 ps      +1.9 ps
+release 1.2, 1.0 GHz (r16)             1,900           4.07 ps          5.32 ps      +1.3 ps
+1.1 GHz grade (r16, r17)               1,272           1.19 ps          4.01 ps      +4.1 ps
+=====================================  ==============  ===============  ===========  ===================
+
+Both configurations use 2.6 ps. The grade's own layout needs 1.2 ps. The 1.0 GHz layout would take 4.1 ps,
+but a higher margin buys little there: a trial with 5.3 ps on release 1.1 (run r12) put in 860 hold cells
+in place of 607 for 14 ps less setup slack, and one with 3.9 ps on the grade (run r16) put in 1,231 in
+place of 1,105 for 1.4 ps more hold slack at FF.
 
 Each macro clock pin sits behind its own clock gate, and the gate's clock input is taken two levels up
 the clock tree from where the tree builder balanced it, so the macros are clocked ahead of the registers:
@@ -443,6 +456,13 @@ its clock pin would take more than 50 ps of slew, so that the tree keeps its 65 
 read paths, which limit the clock, gain the same time; the write and address paths into the macros have
 the most setup slack of any paths in the block and pay it. A macro input that still misses hold gets one
 delay cell beside its pin, the smallest that meets the margin.
+
+The slew bound on a move is the tree builder's own aim, so a gate can stay where the tree put it for a
+few ps of slew on one net, and its macro's inputs then need hold cells, about one a bit (run r16). Where a
+move misses the bound, the driver of the gate's new net may take up to ``macro_clock_upsize`` larger sizes
+to carry it. The 1.1 GHz grade uses two, which takes its macro hold cells from 694 to 74. The 1.0 GHz
+layout keeps none, as released in release 1.2; run r16 shows the same change there from 571 macro hold
+cells to 79, with 20 ps more setup slack, for its next layout.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -482,6 +502,35 @@ Path                          Bound     Planned   Stages
 ack to count written          6         5         A0 to A5
 last ack to upstream ack      10        9         A0 to A4, R0, R1, R3, R4 (R2 only for a tag read)
 ============================  ========  ========  =====================================================
+
+Speed grades
+------------
+
+The block has a second configuration, ``armavir_rte_1100mhz``, for a faster bin of the NIC. It is the same
+RTL, bench, die (176.796 x 136.890 um), pin order, macro places and abstract LEF, closed at 1.1 GHz with its
+own constraints, flow settings, placement and clock tree. Its figures differ from the 1.0 GHz block's in
+three ways only.
+
+===================================  ====================  ====================  ==============================
+Figure                               1.0 GHz               1.1 GHz grade         Reason
+===================================  ====================  ====================  ==============================
+``clk`` period in func               1.000 ns              0.909 ns              the bin
+``in_*`` and ``up_*`` budget         400 ps                364 ps                40% of the period
+``laneN_*`` budget                   550 ps                500 ps                55% of the period
+``ackN_*`` budget                    500 ps                455 ps                50% of the period
+macro full-load power, single port   2.0 mW                2.2 mW                scales with the clock
+macro full-load power, 1R1W          3.0 mW                3.3 mW                scales with the clock
+===================================  ====================  ====================  ==============================
+
+The neighbours on each edge close at the same clock as the block, so each keeps its share of the period
+and the port budgets scale with it. The macros' power scales with their access rate, which is the clock's,
+and the power and IR-drop figures take it. Everything else is the 1.0 GHz block's: the uncertainties (30 ps
+setup, 8 ps hold), the 5% OCV and the 10% derate of the typical-only macro views, the corners, the shift
+mode at 100 MHz with its 3,000 ps tester budgets, the 65 ps clock-path transition, the layers, the 2% IR
+limit, the throughput and latency goals in cycles, and the outline. The grade's constraints are
+``constraints/armavir_rte_1100mhz_func.sdc`` and ``constraints/armavir_rte_1100mhz_shift.sdc``, and its flow
+settings are those of ``flow/settings.tcl`` with the overlay ``flow/settings_1100mhz.tcl``, which sets only what
+the grade changes.
 
 Memories
 --------

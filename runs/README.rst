@@ -29,7 +29,12 @@ r14    c6d9778     whole sign-off,         +34.9      0      +1.3       1       
                    release 1.2, spares
 r15    5b75388     metal-only ECO drill,   +34.9      0      +1.3       n/a       0      9,044       ``r15_eco_drill.rst``
                    sign-off PARTIAL
+r16    90811d0     trial layouts, macro    +9.2       0      +4.1       1         n/a    9,128       ``r16_macro_hold.rst``
+                   clock advance (grade)
+r17    90811d0     whole sign-off, 1.1     +9.2       0      +4.1       1         0      9,128       ``r17_grade_1100mhz.rst``
+                   GHz grade
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
-Sign-off's figures of the last whole run, which ``signoff run --record`` writes, are in ``signoff.csv``.
-The layout picture of the last whole run is ``layout.png``.
+Sign-off's figures of the last whole run of each configuration, which ``signoff run --record`` writes, are
+in ``signoff.csv``. The layout picture of the 1.0 GHz block's last whole run is ``layout.png``, and the
+placement pictures by unit are ``placement.png`` (1.0 GHz) and ``placement_1100mhz.png`` (the grade).

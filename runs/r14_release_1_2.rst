@@ -36,7 +36,7 @@ global-route overflow, flow            2 tracks on 2 edges   1 track on 1 edge
 
 Release 1.1's targets still hold: 686 hold-repair cells (at most 2,000), 5 of them on scan shift paths (at
 most 500), standard-cell power 12.95 mW, 10.4% under release 1.0's 14.45 mW (at least 10%), and every locked
-limit. The worst setup path is again a count bank's read into its read-modify-write registers; no path
+limit. The worst setup path is the retire stage's oldest pointer into its run mask (+34.9 ps), with a count bank's read into its read-modify-write registers next (+39.2 ps); no path
 ends within 10 ps of the limit but the hold ends that the repair works up to its 2.6 ps margin, as in r13.
 
 Spare cells (``make spare-report``)

@@ -91,7 +91,7 @@ M3           71            8
 ===========  ============  ==============
 
 V3 and M4 to M9 are untouched, as sign-off's frozen check confirms (below): a respin of this change needs
-the masks of M1, V1, M2, V2 and M3, five of the thirteen metal and via masks.
+the masks of M1, V1, M2, V2 and M3, five of the seventeen metal and via masks (M1 to M9, V1 to V8).
 
 Timing
 ------
