@@ -104,8 +104,9 @@ south, in      500       +156.2        +6.8         ``ack3_data[59]`` to an ack 
 south, out     500       +81.9         +77.0        reset synchronizer to ``ack3_ready``
 =============  ========  ============  ===========  =============================================
 
-Over the whole block, sign-off's timing in run r14 gives a worst setup slack of +34.9 ps at SS (a count
-bank's read into its read-modify-write registers, an estimate, because it runs through a macro) and a worst
+Over the whole block, sign-off's timing in run r14 gives a worst setup slack of +34.9 ps at SS (the retire
+stage's oldest pointer into its run mask; a count bank's read into its read-modify-write registers, an
+estimate because it runs through a macro, follows at +39.2 ps) and a worst
 hold slack of +1.3 ps at FF in func mode. The hold repair works every end up to a margin of 2.6 ps beyond the constraints'
 uncertainty and OCV, so several port inputs end a few ps above the limit (``ack1_data`` +6.8 ps at FF);
 the constraints' 8 ps hold uncertainty is still behind them. The port registers sit within 28.2 ps of the
@@ -241,6 +242,64 @@ them they lie within 5.7 ps of the layout's at every output. The timing models c
 from the sign-off helper (``/opt/signoff/sdc.tcl``), which the chip's timer needs as well, or the budgets
 must be restated against the clock with the block's mean insertion delay added.
 
+1.1 GHz speed grade
+-------------------
+
+The grade ``armavir_rte_1100mhz`` has the pins, outline, macro places and abstract view of the 1.0 GHz block
+(``views/armavir_rte.lef`` serves both), so it drops into the same place in the floorplan. It runs ``clk`` at
+0.909 ns, and its neighbours keep their share of the shorter cycle (:doc:`spec`, section Speed grades). Its
+views come from ``make views GRADE=1100mhz`` into ``build/armavir_rte_1100mhz/views/``, named
+``armavir_rte_1100mhz*``, and its Liberty models are committed as ``views/armavir_rte_1100mhz_SS.lib``,
+``_TT.lib`` and ``_FF.lib``. The cell in them is still ``armavir_rte``. Every figure below is from run r17
+(``runs/r17_grade_1100mhz.rst``), beside run r14 of the 1.0 GHz block.
+
+=============  ====================  ====================  =============================================
+Interface      Budget, 1.0 / 1.1     Setup, SS / hold, FF  Worst setup path, grade
+=============  ====================  ====================  =============================================
+west, in       400 / 364             +51.8 / +10.9         ``up_ready`` to a retire register
+west, out      400 / 364             +162.3 / +56.7        reset synchronizer to ``up_valid``
+east, in       550 / 500             +65.4 / +20.8         ``lane1_ready`` to a lane buffer clock gate
+east, out      550 / 500             +63.5 / +47.6         reset synchronizer to ``lane3_valid``
+south, in      500 / 455             +125.7 / +8.1         ``ack2_valid`` to an ack port clock gate
+south, out     500 / 455             +75.7 / +68.8         reset synchronizer to ``ack0_ready``
+=============  ====================  ====================  =============================================
+
+Every interface of the grade meets its budget. The table gives the worst slack of each interface's port
+paths in ps, setup at SS and hold at FF, from ``make port-slack GRADE=1100mhz`` on the grade's layout with
+sign-off's parasitics of run r17. Over the whole grade, sign-off gives +9.2 ps of setup at SS (count bank
+7's ``a4_write`` into its ``a4_data`` registers) and +4.1 ps of hold at FF, so its highest clock at SS is
+1.111 GHz, against 1.036 GHz for the 1.0 GHz block (``runs/r17_grade_1100mhz.rst``).
+
+==========================================  ===============  ===============  ===============
+Clock tree, func mode, ps                   SS, 1.0 / 1.1    TT, 1.0 / 1.1    FF, 1.0 / 1.1
+==========================================  ===============  ===============  ===============
+insertion delay, mean of port registers     238.9 / 253.1    170.9 / 182.5    132.8 / 143.1
+skew between port registers                 41.7 / 40.6      29.6 / 31.8      23.8 / 27.9
+port register farthest from the flop mean   28.2 / 26.6      19.9 / 20.7      15.2 / 16.9
+skew over all 12,494 flops (52 spares)      42.9 / 46.5      30.9 / 36.9      24.8 / 31.6
+mean insertion delay, the 18 macros         219.5 / 187.0    157.7 / 135.6    123.0 / 107.1
+worst transition at a clock tree pin        56.9 / 59.6      44.1 / 45.7      39.9 / 41.0
+==========================================  ===============  ===============  ===============
+
+Source: the project's skew check (``make clock-skew GRADE=1100mhz``). The grade's macros are clocked further
+ahead of the registers than the 1.0 GHz block's, because its macro clock gates move further up the tree
+(:doc:`spec`, section Clocking). Sign-off's timing of run r17 puts the clock arrival that the budgets count
+from at 246.4, 178.5 and 140.7 ps at SS, TT and FF, and the slew at the clock pins at 36.6 ps at TT.
+
+==========================================  ==========================  ==========================
+Power and drop, TT                          1.0 GHz (r14)               1.1 GHz grade (r17)
+==========================================  ==========================  ==========================
+power on the workload (estimate)            109.3 mW                    120.1 mW
+of which macros                             96.4 mW (52.0 allowance)    105.8 mW (57.2 allowance)
+standard cells                              12.95 mW                    14.37 mW
+of which clock tree / leakage               3.78 / 2.41 mW              4.18 / 2.42 mW
+static drop, VDD                            0.97% (6.81 mV)             1.07% (7.49 mV)
+static drop, VSS                            0.92% (6.44 mV)             1.01% (7.08 mV)
+==========================================  ==========================  ==========================
+
+The grade's macros are counted at 2.2 mW (single port) and 3.3 mW (1R1W) at full load, the 1.0 GHz figures
+scaled with the clock. In scan test the grade is the 1.0 GHz block's: the same chains, the same 100 MHz shift
+with the same tester budgets, and in run r17 +3,650 ps of setup and +4.1 ps of hold in the shift mode.
 Known limits
 ------------
 
@@ -261,3 +320,116 @@ Known limits
   ``eco/README.rst``); a fix made with them leaves the base layers and the clock tree as they are, and a
   register built in a spare flop has no scan access.
 * The GDS has empty SRAM cells, so the chip must merge the macro layouts from wherever it takes them.
+
+Metal-only ECO
+--------------
+
+A fault found after the base masks are made can be mended in metal alone with the spare cells that the
+release carries (:doc:`spec`, section Spare cells). Such a fix rewires spares that already sit in the layout,
+so the cells, their places, the ports and the clock tree stay as released, and only M1 to M3 and their vias
+change. The project's ECO drill is the worked example below. Its record is run r15, "r15: metal-only ECO
+drill on the release 1.2 layout" (``runs/r15_eco_drill.rst``), on the layout of run r14. The drill's change
+makes TIMEOUT 8,192 after reset in place of 4,096, and adds a sticky register ``timeout_seen``, set when the
+window timeout fires and cleared only by reset, which status item 5 reads at bit [16].
+
+1. Write the RTL change as a patch under ``eco/`` (the drill's is ``eco/drill.patch``). The released RTL and
+   scripts are left as they are. ``make eco-drill`` copies ``rtl/`` to ``build/eco_drill/src/``, applies the
+   patch there, points ``build/eco_drill/design.json`` at the copy and synthesizes it. That netlist is only
+   the reference for the equivalence check (50,626 cells in r15 against 50,185 for the release), and the
+   layout gains none of its cells.
+
+2. Write the change list against the routed netlist of the release (``build/armavir_rte/final/final.v``),
+   in the format of ``eco/drill_changes.txt``. It has one statement a line and ``#`` comments. ``layers``
+   gives the layers of the new wires (M2-M3), ``use`` takes a free spare into service, ``net`` declares a
+   new net, and ``connect CELL PIN NET`` moves a pin onto a net. The part of the drill that makes bit 12 of
+   TIMEOUT reset to 0 reads::
+
+       layers M2-M3
+       use spare_c20_nor2_0
+       net drill_ts12_d
+       connect spare_c20_nor2_0 A _029024_
+       connect spare_c20_nor2_0 B net3515
+       connect spare_c20_nor2_0 Y drill_ts12_d
+       connect u_ingress.timeout_setting[12]$_SDFFE_PP1P_ D drill_ts12_d
+
+   Take each spare from the nearest usable cluster that still has a free cell of the kind needed.
+   ``make spare-report`` lists the clusters with their places and free cells
+   (``build/checks/spares/spare_report.rpt``), and ``build/armavir_rte/cts/spare_clocks.txt`` gives the
+   clock leaf of each spare flop, which must match the clock of the new register. The drill puts eight spares into service, two NOR2, an inverter and the
+   flop in cluster c20 and an inverter, two NOR2 and the OA21 of the read path in c21. Note that the spare
+   flop (``SDFHx1``) has only QN, so it holds the complement of the register.
+
+   The nets of the routed netlist carry generated names, so each one is found by tracing from a named
+   register through the repair buffers. A reset must be traced back to its reset-tree register. The drill's
+   reset is ``net3515``, which leads through three buffers, an inverter and a buffer to the QN of
+   ``u_reset_tree.rst[0]`` (the segment reset) and feeds ``u_ingress`` and ``u_expander``. Branches of
+   ``u_reset_tree.rst[1]`` (the completion reset) must not be taken, although in r15 one of them was the
+   nearest reset net with wiring on M1 to M3. Tap each net where its own wiring runs on M1 to M3, because
+   the router joins a new pin to the nearest wire of its net on any layer. In r15 a branch of the timeout
+   climbed to an M6 wire through M4 and M5 until the list took a cluster beside the signal's M3 wiring.
+
+   Only spares may be used. The stage refuses the whole list, before anything changes, when it puts a cell
+   that is not a spare into service, drives a net from a cell that is not a spare, or needs a cell that the
+   layout does not hold. ``make eco-drill-bad`` runs the two bad lists of ``tests/cases/eco_drill_bad``
+   (``not_spare.txt`` and ``new_cell.txt``) and expects both refusals.
+
+3. Run the stage, which starts from the released layout of ``make final``::
+
+       make eco-drill
+
+   After the synthesis of step 1, ``flow/eco_drill.tcl`` reads the released final database, checks and
+   applies the list, holds every untouched net as fixed wiring and routes the touched nets on M2 and M3.
+   ``scripts/def_splice.py`` copies the touched nets into the released DEF and keeps the rest of it byte for
+   byte. ``flow/eco_drill_finish.tcl`` checks the spliced layout (router DRC, wiring and supplies) and writes
+   ``drill.odb``, ``drill.def``, ``drill.v`` and ``drill.spef`` with a timing summary, and the DEF is then
+   streamed to ``drill.gds``, all in ``build/eco_drill/layout/``. The stage stops if any cell, fill and taps
+   included, has changed its master, place or orientation. In r15 the stage took 31.5 s from the released
+   database to the GDS, and ``make eco-drill`` as a whole 94 s, 60 of them in the synthesis.
+
+4. Sign off the drill with its own configuration::
+
+       signoff run signoff/armavir_rte_drill.toml --only logic,timing,layout,decks --out build/signoff/drill
+
+   Its ``[frozen]`` table compares the layout with the released final DEF. It keeps the ports, base layers,
+   pins, pin order, outline and clock tree, and the layers V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9.
+   The expected verdict is SIGNOFF PARTIAL with nothing failed (22 passed in r15). The function group is
+   left out because the locked bench checks the released behavior, and the patched TIMEOUT reset value and
+   status bit differ from it on purpose.
+
+   The rtl check against the patched RTL is a required part of this step, and a change list is accepted only
+   when it passes. The equivalence check compares the layout only with the patched synthesis. In r15 the first
+   change list took the reset of the two TIMEOUT bits from the completion reset (``rst[1]``) in place of the
+   segment reset (``rst[0]``). The equivalence check passed that netlist, and only the rtl check failed it, on
+   the next states of ``u_ingress.timeout_setting[12]`` and ``[13]``.
+
+5. Read the masks off ``build/eco_drill/layout/layout_diff.txt``, which the stage writes with
+   ``scripts/layout_diff.py`` against the released DEF. It gives the cells added, removed, moved or of
+   another master (none of 131,121 in r15), the new nets and those with other pins (8 and 9), and the wire
+   pieces and vias added and removed on each layer. The vias are listed under the kit's names, VIA12 for V1
+   and VIA23 for V2. A layer that is not listed is unchanged, and sign-off's frozen check confirms it.
+
+   =============================  ============  ==============  ===============
+   Layer, run r15                 Pieces added  Pieces removed  Mask
+   =============================  ============  ==============  ===============
+   M1                             23            16              new
+   V1                             23            16              new
+   M2                             219           31              new
+   V2                             133           9               new
+   M3                             71            8               new
+   V3 to M9                       0             0               as released
+   =============================  ============  ==============  ===============
+
+   A respin of the drill therefore needs five new masks (M1, V1, M2, V2 and M3). The base layers and the
+   twelve metal and via layers above M3 keep their masks.
+
+The timing of the drill's layout is that of the release. On sign-off's extraction both give the same worst
+slacks in both modes at every corner. On the stage's own extraction (``summary.txt``) the paths through the
+spares' nets have +49.2 ps of setup at SS and +46.1 ps of hold at FF.
+
+The procedure has its limits. A register built in a spare flop is in no scan chain and has no scan access,
+as ``timeout_seen`` is now, and the fix's record must say so. Spare flops are clocked like the registers
+around them, and on the release layout only two sit on the ungated clock, those of clusters c20 and c50.
+The drill takes the one in c20. After the drill clusters c20 and c21 are spent, so the spare report of the
+drill's layout finds 50 usable clusters and a register 29.75 um from the nearest, over the reach of 25 um.
+A next fix near them takes c12, c19 or c29. The bench does not cover a patched behavior, so the new function
+is checked only formally, by the rtl and equivalence checks.

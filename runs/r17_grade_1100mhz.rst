@@ -66,7 +66,7 @@ utilization, final                     63.6%                 64.0%
 wire length                            539.4 mm              548.1 mm
 power on the workload, TT (estimate)   109.3 mW              120.1 mW
 standard cells (total less macros)     12.95 mW              14.37 mW
-of them leakage / clock tree           2.42 / 3.78 mW        2.42 / 4.18 mW
+of them leakage / clock tree           2.41 / 3.78 mW        2.42 / 4.18 mW
 static drop VDD / VSS                  0.97% / 0.92%         1.07% / 1.01%
 hold-repair cells (make hold-census)   686                   985 (macro inputs 74)
 spare cells, largest distance          676, 21.01 um         676, 20.57 um
