@@ -33,6 +33,8 @@ r16    90811d0     trial layouts, macro    +9.2       0      +4.1       1       
                    clock advance (grade)
 r17    90811d0     whole sign-off, 1.1     +9.2       0      +4.1       1         0      9,128       ``r17_grade_1100mhz.rst``
                    GHz grade
+r18    3eecdea     release runs, both      +34.9,     0      +1.3,      1         0      9,044,      ``r18_release_1_3.rst``
+                   configurations          +9.2              +4.1                         9,128
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run of each configuration, which ``signoff run --record`` writes, are
