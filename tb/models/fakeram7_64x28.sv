@@ -8,6 +8,10 @@ module fakeram7_64x28 (
   input  logic ce_in
 );
 
+  // write stamps count in ps, like the register files' own
+  timeunit 1ps;
+  timeprecision 1ps;
+
   logic [27:0] memory [64];
 
   initial macro_monitor_pkg::register_instance(macro_monitor_pkg::RAM_64X28);

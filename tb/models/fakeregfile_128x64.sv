@@ -11,6 +11,10 @@ module fakeregfile_128x64 (
   input  logic wclk
 );
 
+  // Collisions are found by time step, so time counts in ps: at a clock under 1 ns two edges can fall in one ns.
+  timeunit 1ps;
+  timeprecision 1ps;
+
   logic [63:0] memory [128];
 
   // read port
