@@ -3,12 +3,13 @@
 
 import argparse
 import glob
-import math
 import os
 import re
 import sys
 
-MACROS = ("fakeram7_64x256", "fakeram7_64x28", "fakeregfile_64x64")
+from lef_macros import read_lef_macros
+
+MACROS = ("fakeram7_64x256", "fakeram7_64x28", "fakeregfile_64x64", "fakeregfile_128x64")
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
               "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -55,43 +56,16 @@ def read_settings_file(path):
 def read_lefs(paths):
     """Size, class and signal-pin side of every LEF macro."""
     masters = {}
-    for path in paths:
-        name = None
-        pin_use = None
-        pin_x = []
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    masters[name] = {"size": None, "class": None, "pin_x": []}
-                elif name is None:
-                    continue
-                elif words[0] == "SIZE":
-                    masters[name]["size"] = (float(words[1]), float(words[3]))
-                elif words[0] == "CLASS" and masters[name]["class"] is None:
-                    masters[name]["class"] = words[1]
-                elif words[0] == "PIN":
-                    pin_use = "SIGNAL"
-                elif words[0] == "USE" and pin_use is not None:
-                    pin_use = words[1]
-                elif words[0] == "RECT" and pin_use == "SIGNAL":
-                    masters[name]["pin_x"].append(float(words[1]))
-                elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
-                elif words[0] == "END":
-                    pin_use = None if pin_use is not None and len(words) > 1 else pin_use
-    for master in masters.values():
-        xs = master.pop("pin_x")
-        width = master["size"][0] if master["size"] else 0
-        if xs and max(xs) < width / 2:
-            master["pin_side"] = "west"
-        elif xs and min(xs) > width / 2:
-            master["pin_side"] = "east"
+    for name, macro in read_lef_macros(paths).items():
+        pin_x = [rect[0] for pin in macro["pins"].values() if pin["use"] == "SIGNAL" for rect in pin["rects"]]
+        width = macro["size"][0] if macro["size"] else 0
+        if pin_x and max(pin_x) < width / 2:
+            side = "west"
+        elif pin_x and min(pin_x) > width / 2:
+            side = "east"
         else:
-            master["pin_side"] = None
+            side = None
+        masters[name] = {"size": macro["size"], "class": macro["class"], "pin_side": side}
     return masters
 
 

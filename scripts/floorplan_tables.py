@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from lef_macros import read_lef_macros
+
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
               "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 EDGES = ("west", "east", "south", "north")
@@ -37,28 +39,6 @@ def setting(settings, name, kind=str):
     if name not in settings:
         raise TableError(f"flow settings have no {name}")
     return kind(settings[name])
-
-
-def read_macro_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = size = block = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name, size, block = words[1], None, False
-                elif name and words[0] == "CLASS":
-                    block = block or words[1] == "BLOCK"
-                elif name and words[0] == "SIZE":
-                    size = (float(words[1]), float(words[3]))
-                elif name and words[0] == "END" and words[1:] == [name]:
-                    if block and size:
-                        sizes[name] = size
-                    name = None
-    return sizes
 
 
 # DEF reading
@@ -407,7 +387,8 @@ def main():
         settings = read_settings(args.settings)
         lefs = args.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms/asap7/lef/fake*.lef")))
-        sizes = read_macro_sizes(lefs)
+        sizes = {name: macro["size"] for name, macro in read_lef_macros(lefs).items()
+                 if macro["class"] == "BLOCK" and macro["size"]}
         if not sizes:
             raise TableError("no macro LEF found (set FLOW_HOME or give --lef)")
 

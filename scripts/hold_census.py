@@ -24,7 +24,9 @@ import gzip
 import re
 import sys
 
-MACROS = ("fakeram7_64x256", "fakeram7_64x28", "fakeregfile_64x64")
+from lef_macros import read_lef_macros
+
+MACROS = ("fakeram7_64x256", "fakeram7_64x28", "fakeregfile_64x64", "fakeregfile_128x64")
 KIT_CELL = re.compile(r"(\w+?)_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SEQUENTIAL = re.compile(r"^(SDFH|DFF|DHLx|DLLx|ASYNC_DFF|SDFL|ICG)")
@@ -40,31 +42,7 @@ class CensusError(Exception):
     pass
 
 
-def read_directions(lef_paths):
-    """Pin directions of every cell and macro, from their LEFs."""
-    directions = {}
-    for path in lef_paths:
-        macro = pin = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                    directions[macro] = {}
-                elif words[0] == "PIN" and macro:
-                    pin = words[1]
-                elif words[0] == "DIRECTION" and macro and pin:
-                    directions[macro][pin] = words[1]
-                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
-    if not directions:
-        raise CensusError("no cell found in the LEF files")
-    return directions
-
-
-def read_netlist(path, directions):
+def read_netlist(path, library_cells):
     """Instances with their pins, and for each net its driver and loads."""
     with open(path) as handle:
         text = handle.read()
@@ -92,7 +70,7 @@ def read_netlist(path, directions):
             raise CensusError(f"{path}: cannot read: {statement.strip()[:120]}")
         master, name, pins_text = match.groups()
         name = name.strip()
-        if master not in directions:
+        if master not in library_cells:
             raise CensusError(f"{path}: {name} is a {master}, which no LEF defines")
         pins = {}
         connections = []
@@ -107,7 +85,7 @@ def read_netlist(path, directions):
                 connections.append((pin, net.strip()))
         for pin, net in connections:
             pins[pin] = net
-            direction = directions[master].get(pin)
+            direction = library_cells[master]["pins"].get(pin, {}).get("direction")
             if direction is None:
                 raise CensusError(f"{path}: {master} has no pin {pin}")
             if direction == "OUTPUT":
@@ -316,8 +294,10 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     try:
-        directions = read_directions(args.lef)
-        instances, drivers, loads, ports = read_netlist(args.netlist, directions)
+        library_cells = read_lef_macros(args.lef)
+        if not library_cells:
+            raise CensusError("no cell found in the LEF files")
+        instances, drivers, loads, ports = read_netlist(args.netlist, library_cells)
         cell_class, chains = classify(instances, drivers, loads, ports)
         stage_of = {}
         for item in args.stage:

@@ -20,6 +20,8 @@ from collections import Counter
 import klayout.db as db
 import klayout.lay as lay
 
+from lef_macros import read_lef_macros
+
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SPARE = re.compile(r"^(spare_c\d+)_")
 BARE = re.compile(r"^_\d+_$")
@@ -49,27 +51,6 @@ BOTTOM_HEIGHT = 44
 
 class PictureError(Exception):
     pass
-
-
-def read_lef_sizes(paths):
-    """Width and height in um and class of every LEF macro."""
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                elif words[0] == "SIZE" and name is not None:
-                    sizes[name] = (float(words[1]), float(words[3]), sizes.get(name, (0, 0, None))[2])
-                elif words[0] == "CLASS" and name is not None and sizes.get(name, (0, 0, None))[2] is None:
-                    sizes[name] = sizes.get(name, (0.0, 0.0, None))[:2] + (words[1],)
-                elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
-    return sizes
 
 
 def read_def(path):
@@ -140,7 +121,7 @@ def unit_of(name):
     return name.split(".", 1)[0].replace("\\", "")
 
 
-def classify(design, sizes):
+def classify(design, masters):
     """Cells, macros and spares, each with its box in DEF units and its unit."""
     dbu = design["dbu"]
     cells = []
@@ -150,17 +131,18 @@ def classify(design, sizes):
     for name, master, x, y, orient in design["components"]:
         if PHYSICAL.match(master):
             continue
-        if master not in sizes:
+        size = masters[master]["size"] if master in masters else None
+        if size is None:
             missing.add(master)
             continue
-        width, height = (round(value * dbu) for value in sizes[master][:2])
+        width, height = (round(value * dbu) for value in size)
         if orient in ORIENT_SWAP:
             width, height = height, width
         box = (x, y, x + width, y + height)
         spare = SPARE.match(name)
         if spare:
             spares.setdefault(spare.group(1), []).append(box)
-        elif sizes[master][2] == "BLOCK":
+        elif masters[master]["class"] == "BLOCK":
             macros.append({"name": name.replace("\\", ""), "unit": unit_of(name) or TOP_LEVEL, "box": box})
         else:
             unit = unit_of(name)
@@ -441,9 +423,9 @@ def main():
 
     start = time.time()
     try:
-        sizes = read_lef_sizes(args.lef)
+        masters = read_lef_macros(args.lef)
         design = read_def(args.def_path)
-        cells, macros, spares = classify(design, sizes)
+        cells, macros, spares = classify(design, masters)
     except (OSError, ValueError, PictureError) as error:
         print(f"placement picture: FAIL: {error}")
         return 1

@@ -5,12 +5,14 @@ import argparse
 import re
 import sys
 
+from lef_macros import read_lef_macros
+
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 CELL = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", re.M)
 KIT_CELL = re.compile(r"(\w+)_ASAP7_75t_(R|L|SL)$")
 # physical cells that carry no logic: fill, decap and the well taps
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-MACROS = ("fakeram7_64x256", "fakeram7_64x28", "fakeregfile_64x64")
+MACROS = ("fakeram7_64x256", "fakeram7_64x28", "fakeregfile_64x64", "fakeregfile_128x64")
 
 
 class CheckError(Exception):
@@ -39,26 +41,7 @@ def count_flavours(path):
     return counts, physical, macros
 
 
-def read_sizes(paths):
-    sizes = {}
-    classes = {}
-    for path in paths:
-        name = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                elif name and words[0] == "CLASS":
-                    classes[name] = words[1]
-                elif name and words[0] == "SIZE":
-                    sizes[name] = float(words[1]) * float(words[3])
-    return sizes, classes
-
-
-def utilization(path, sizes, classes):
+def utilization(path, masters):
     """Cell, tap and macro area over the rows' extent, read from a DEF."""
     dbu = None
     rows = []
@@ -83,16 +66,18 @@ def utilization(path, sizes, classes):
                 break
             elif in_components and words[0] == "-":
                 master = words[2]
-                if master not in sizes:
+                if master not in masters or masters[master]["size"] is None:
                     raise CheckError(f"{path}: master {master} is in no LEF")
-                if classes.get(master) == "BLOCK":
-                    area["macros"] += sizes[master]
+                if masters[master]["class"] == "BLOCK":
+                    kind = "macros"
                 elif master.startswith("TAPCELL"):
-                    area["taps"] += sizes[master]
+                    kind = "taps"
                 elif PHYSICAL.match(master):
-                    area["fill"] += sizes[master]
+                    kind = "fill"
                 else:
-                    area["cells"] += sizes[master]
+                    kind = "cells"
+                width, height = masters[master]["size"]
+                area[kind] += width * height
     if dbu is None or not rows:
         raise CheckError(f"{path}: no UNITS or no ROW statements")
     site_width = min(row[5] for row in rows if row[3] > 1) / dbu
@@ -123,8 +108,8 @@ def main():
         total = sum(counts.values())
         if not total:
             raise CheckError(f"{args.netlist}: no cells counted")
-        sizes, classes = read_sizes(args.lef)
-        layouts = {name: utilization(path, sizes, classes)
+        masters = read_lef_macros(args.lef)
+        layouts = {name: utilization(path, masters)
                    for name, path in (("placed", args.placed), ("final", args.final))}
     except (OSError, ValueError, IndexError, CheckError) as error:
         print(f"vt share: FAIL: {error}")
