@@ -3,25 +3,43 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-# Configuration: the 1.0 GHz block by default; GRADE=1100mhz builds and signs off the 1.1 GHz speed grade
-# (doc/spec.rst, Speed grades) from the same RTL, with its own constraints, settings overlay and build folder.
+# Configuration: the 1.0 GHz block by default. GRADE=1100mhz builds and signs off the 1.1 GHz speed grade (doc/spec.rst,
+# Speed grades) from the same RTL, with its own constraints, settings overlay and build folder. DERIVATIVE=inflight16
+# builds the derivative with 16 segments in flight per context (doc/spec.rst, Derivative inflight16): the same RTL
+# elaborated at INFLIGHT 16, in its own outline, with its own pin order, settings overlay, constraints and layout.
 GRADE ?=
+DERIVATIVE ?=
 GRADES := 1100mhz
+DERIVATIVES := inflight16
 ifneq ($(GRADE),)
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error unknown GRADE $(GRADE); the grades are $(GRADES))
 endif
 endif
-CONFIG_NAME := armavir_rte$(if $(GRADE),_$(GRADE))
+ifneq ($(DERIVATIVE),)
+ifeq ($(filter $(DERIVATIVE),$(DERIVATIVES)),)
+$(error unknown DERIVATIVE $(DERIVATIVE); the derivatives are $(DERIVATIVES))
+endif
+ifneq ($(GRADE),)
+$(error GRADE and DERIVATIVE name two configurations; give one)
+endif
+endif
+# the configuration's suffix: a grade's or a derivative's name, empty for the 1.0 GHz block
+VARIANT := $(GRADE)$(DERIVATIVE)
+CONFIG_NAME := armavir_rte$(if $(VARIANT),_$(VARIANT))
 CONFIG := signoff/$(CONFIG_NAME).toml
 FLOW_BUILD := build/$(CONFIG_NAME)
-CHECKS_BUILD := build/checks$(if $(GRADE),_$(GRADE))
+CHECKS_BUILD := build/checks$(if $(VARIANT),_$(VARIANT))
 SIGNOFF_BUILD := build/signoff/$(CONFIG_NAME)
+# segments in flight per context, and the macro masters that the elaboration holds
+INFLIGHT := $(if $(DERIVATIVE),16,8)
+FLOW_MACROS := fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64$(if $(DERIVATIVE), fakeregfile_128x64)
+export FLOW_MACROS
 # the func clock in ns, from the configuration's constraints, for the bench runs and the grade's design description
 CLOCK_PERIOD_NS := $(shell awk '$$1 == "create_clock" { for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) / 1000 }' \
   constraints/$(CONFIG_NAME)_func.sdc)
 
-.PHONY: all ci test signoff model clean
+.PHONY: all ci ci-grade ci-derivative test signoff signoff-bench model clean
 all: final
 
 include tools/tools.mk
@@ -32,16 +50,17 @@ include scripts/checks.mk
 include scripts/constraints.mk
 include scripts/pictures.mk
 
-# A grade's design description is the block's, with the grade's clock as the target and its constraints. The
-# bench keeps its 1 ns clock: its register-file models take a read and a write in one whole ns for a collision,
-# so under 1 ns most runs fail on collisions that are not there. The bench counts cycles, so its checks are the
-# same at either period, and the grade's power workload runs at the grade's period (signoff/armavir_rte_GRADE.toml).
-SIGNOFF_DESIGN = $(if $(GRADE),$(FLOW_BUILD)/design.json,design.json)
+# A grade's or a derivative's design description is the block's with its own clock and constraints; the
+# derivative's also defines ARMAVIR_RTE_INFLIGHT as 16 (rtl/armavir_rte.sv) and lists the 128x64 register file
+# among its macros.
+SIGNOFF_DESIGN = $(if $(VARIANT),$(FLOW_BUILD)/design.json,design.json)
 $(FLOW_BUILD)/design.json: design.json constraints/$(CONFIG_NAME)_func.sdc Makefile
 	@mkdir -p $(@D)
 	@$(PYTHON) -c "import json; d = json.load(open('design.json')); \
-	  [c.update(target_ns=$(CLOCK_PERIOD_NS)) for c in d['clocks'] if c['port'] == 'clk']; \
-	  d['flow']['sdc'] = ['constraints/$(CONFIG_NAME)_func.sdc']; json.dump(d, open('$@', 'w'), indent=2)"
+	  [c.update(period_ns=$(CLOCK_PERIOD_NS), target_ns=$(CLOCK_PERIOD_NS)) for c in d['clocks'] if c['port'] == 'clk']; \
+	  d['flow']['sdc'] = ['constraints/$(CONFIG_NAME)_func.sdc']; \
+	  $(if $(DERIVATIVE),d['defines'] = {'ARMAVIR_RTE_INFLIGHT': '$(INFLIGHT)'}; d['macros'] = '$(FLOW_MACROS)'.split();) \
+	  json.dump(d, open('$@', 'w'), indent=2)"
 
 # sign-off checks that need only the sources
 signoff-sources: $(SIGNOFF_DESIGN)
@@ -59,12 +78,21 @@ model-test:
 signoff-design: $(SIGNOFF_DESIGN)
 	signoff run $(CONFIG) --only lock,design --out $(SIGNOFF_BUILD)_design
 
-# What CI runs on every landing: the 1.0 GHz block, then the grade's lock, constraints and flow to placement
+# the locked limits, the design description and the bench
+signoff-bench: $(SIGNOFF_DESIGN)
+	signoff run $(CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_BUILD)_bench
+
+# What CI runs on every landing: the 1.0 GHz block, then the grade's lock, constraints and flow to placement, then
+# the derivative's bench, constraints and flow to placement
 ci: signoff-sources model-test placed floorplan-check floorplan-check-bad spare-report-placed spare-report-bad equiv-placed \
   constraints-check constraints-check-bad signoff-early
 	$(MAKE) GRADE=1100mhz ci-grade
+	$(MAKE) DERIVATIVE=inflight16 ci-derivative
 
 ci-grade: signoff-design placed constraints-check floorplan-check spare-report-placed equiv-placed signoff-early
+
+ci-derivative: signoff-bench placed constraints-check floorplan-check floorplan-check-bad spare-report-placed equiv-placed \
+  signoff-early
 
 test: ci
 
@@ -76,4 +104,4 @@ signoff: final views floorplan-check constraints-check own-checks sim-latency-ro
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/armavir_rte build/armavir_rte_1100mhz build/signoff build/sim
+	rm -rf build/armavir_rte build/armavir_rte_1100mhz build/armavir_rte_inflight16 build/signoff build/sim

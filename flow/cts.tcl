@@ -52,6 +52,10 @@ scan_order_chains $scan_chains $reports/scan_chains.txt
 source [file join [file dirname [info script]] macro_clocks.tcl]
 advance_macro_clocks $macro_clock_levels $macro_clock_slew $reports/macro_clocks.txt $macro_clock_upsize
 
+# gates that can grow no more split their far loads off
+source [file join [file dirname [info script]] clock_gates.tcl]
+split_gate_nets $clock_gate_split_slew $clock_gate_split_buffer $reports/gate_splits.txt
+
 # The port budgets count from the mean arrival at the registers, which exists only now.
 set clock_tree_built 1
 read_constraints

@@ -2,7 +2,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set reports [stage_reports eco]
-load_stage fill {slow fast}
+# The port delays count from the register nearest the mean clock arrival, chosen when the constraints are read.
+# Read before the extraction, they hang on a register picked by the placement's estimate, which put the
+# derivative's input hold at FF 4 ps better than sign-off found it (run r19); eco_reference_extracted reads
+# them after. The released layouts keep the first order.
+if {$eco_reference_extracted} {
+  load_layout fill {slow fast}
+} else {
+  load_stage fill {slow fast}
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $routing_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
@@ -30,6 +38,7 @@ if {$spef_dir ne ""} {
   foreach corner {slow fast} { read_spef -corner $corner $reports/before.spef }
   puts "eco: parasitics from the stage's own extraction"
 }
+if {$eco_reference_extracted} { constrain_stage fill }
 
 proc slack_summary {} {
   set values {}

@@ -137,6 +137,16 @@ foreach inst [$block getInsts] {
 }
 check_macros
 
+# M5 keep-out along the pin edge of the macros that need it
+set m5 [[ord::get_db_tech] findLayer M5]
+set keepout_half [expr {round($pin_edge_keepout * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $pin_edge_keepout_masters} continue
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
+  odb::dbObstruction_create $block $m5 [expr {$edge - $keepout_half}] [$box yMin] [expr {$edge + $keepout_half}] [$box yMax]
+}
+
 # Each count bank's read-modify-write registers are guided to a strip in front of its pins.
 set depth [expr {min($count_guide_depth, $count_gap / 2.0 - $macro_halo)}]
 foreach {bank side edge} $count_edges {
@@ -169,7 +179,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins, each where the pin order puts it, so that a rebuild keeps them where the chip routes to them
-set pin_order [file join [file dirname [info script]] pin_order.txt]
+# the configuration's pin order (flow/pin_order.txt, or the derivative's own)
+set pin_order [expr {[info exists env(FLOW_PIN_ORDER)] ? $env(FLOW_PIN_ORDER) : [file join [file dirname [info script]] pin_order.txt]}]
 set channel [open $pin_order]
 set placed {}
 foreach line [split [read $channel] "\n"] {

@@ -3,19 +3,24 @@
 
 DESIGN ?= armavir_rte
 INFLIGHT ?= 8
-GRADE ?=
-CONFIG_NAME ?= $(DESIGN)$(if $(GRADE),_$(GRADE))
+VARIANT ?=
+CONFIG_NAME ?= $(DESIGN)$(if $(VARIANT),_$(VARIANT))
 FLOW_BUILD ?= build/$(CONFIG_NAME)
 FLOW_RTL ?= rtl/rte_pkg.sv $(filter-out rtl/rte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_FUNC_SDC ?= constraints/$(CONFIG_NAME)_func.sdc
 FLOW_SHIFT_SDC ?= constraints/$(CONFIG_NAME)_shift.sdc
-# The settings shared by every configuration, then the grade's overlay, which sets only what differs
-FLOW_SETTINGS = flow/settings.tcl $(if $(GRADE),flow/settings_$(GRADE).tcl)
+# The settings shared by every configuration, then the grade's or derivative's overlay, which sets only what
+# differs; the derivative has a pin order of its own, for its longer edges
+FLOW_SETTINGS = flow/settings.tcl $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
+FLOW_PIN_ORDER = flow/pin_order$(if $(DERIVATIVE),_$(DERIVATIVE)).txt
+FLOW_MACROS ?= fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64
 FLOW_COMMON = flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_FUNC_SDC)
 FLOW_LOGS = $(FLOW_BUILD)/logs
 
 export FLOW_BUILD
-export FLOW_GRADE = $(GRADE)
+export FLOW_VARIANT = $(VARIANT)
+export FLOW_PIN_ORDER
+export FLOW_MACROS
 export FLOW_CONFIG_NAME = $(CONFIG_NAME)
 export FLOW_SDC = $(FLOW_FUNC_SDC)
 export FLOW_NETLIST = $(FLOW_BUILD)/synth/synth.v
@@ -36,7 +41,7 @@ record = mkdir -p $(dir $(stamp)) && $(stamp_text) > $(stamp)
 $(FLOW_BUILD)/synth/synth.v: $(FLOW_RTL) $(FLOW_FUNC_SDC) tools/synth.tcl FORCE
 	@if $(unchanged); then echo "synth: inputs unchanged"; else \
 	  mkdir -p $(FLOW_BUILD)/synth $(FLOW_LOGS); echo "synth"; \
-	  SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_FUNC_SDC) SYNTH_OUT=$(FLOW_BUILD)/synth \
+	  SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_FUNC_SDC) SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_MACROS="$(FLOW_MACROS)" \
 	    SYNTH_PARAMS="$(if $(INFLIGHT),INFLIGHT=$(INFLIGHT))" $(SYNTH_RUN) > $(FLOW_LOGS)/synth.log 2>&1 \
 	    || { tail -30 $(FLOW_LOGS)/synth.log; exit 1; }; \
 	  grep -E '^(cells|registers|area|worst slack)' $(FLOW_LOGS)/synth.log; \
@@ -53,7 +58,7 @@ $(FLOW_BUILD)/$(1)/$(1).odb: $(2) flow/$(1).tcl $(FLOW_COMMON) FORCE
 $(1): $(FLOW_BUILD)/$(1)/$(1).odb
 endef
 
-$(eval $(call flow_stage,floorplan,$(FLOW_BUILD)/synth/synth.v flow/pin_order.txt))
+$(eval $(call flow_stage,floorplan,$(FLOW_BUILD)/synth/synth.v $(FLOW_PIN_ORDER)))
 $(eval $(call flow_stage,pdn,$(FLOW_BUILD)/floorplan/floorplan.odb))
 $(eval $(call flow_stage,scan_swap,$(FLOW_BUILD)/pdn/pdn.odb))
 $(eval $(call flow_stage,spares,$(FLOW_BUILD)/scan_swap/scan_swap.odb))
@@ -71,30 +76,42 @@ synth: $(FLOW_BUILD)/synth/synth.v
 # floorplan and scan targets on the placed design
 floorplan-check: $(FLOW_BUILD)/placed/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/placed/placed.def --settings $(FLOW_SETTINGS) \
-	  --pin-order flow/pin_order.txt --netlist $(FLOW_BUILD)/synth/synth.v
+	  --pin-order $(FLOW_PIN_ORDER) --netlist $(FLOW_BUILD)/synth/synth.v
+
+# The derivative's pin order: the pins, order and layers of flow/pin_order.txt, spread by the floorplan rule over
+# its own outline (doc/floorplan.rst, Pins). make pin-order DERIVATIVE=inflight16 writes it again.
+.PHONY: pin-order
+pin-order:
+	@[ -n "$(DERIVATIVE)" ] || { echo "pin-order: the 1.0 GHz block's pin order is the template; give DERIVATIVE"; exit 1; }
+	$(PYTHON) scripts/spread_pins.py --template flow/pin_order.txt --settings $(FLOW_SETTINGS) \
+	  --count-master fakeregfile_128x64 --lef $(foreach macro,$(FLOW_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	  --output $(FLOW_PIN_ORDER)
 
 # picture of a stage, for instance: make picture-placed
 picture-%: %
 	PICTURE_DEF=$(FLOW_BUILD)/$*/$*.def PICTURE_PNG=$(FLOW_BUILD)/$*/$*.png PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(FLOW_LOGS)/picture_$*.log 2>&1
 
-# the floorplan check must fail on its bad case, with every fault listed there
+# The floorplan check must fail on its bad case, with every fault listed there. The derivative's case is checked
+# against the derivative's own settings and pin order.
+FLOORPLAN_BAD = tests/cases/floorplan_bad$(if $(DERIVATIVE),_$(DERIVATIVE))
 .PHONY: floorplan-check-bad
 floorplan-check-bad:
 	@mkdir -p $(FLOW_LOGS)
-	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/layout.def --settings flow/settings.tcl \
-	  --pin-order tests/cases/floorplan_bad/pin_order.txt \
+	@$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/layout.def \
+	  --settings $(if $(DERIVATIVE),$(FLOW_SETTINGS),flow/settings.tcl) \
+	  --pin-order $(if $(DERIVATIVE),$(FLOW_PIN_ORDER),$(FLOORPLAN_BAD)/pin_order.txt) \
 	  > $(FLOW_LOGS)/floorplan_bad.log; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "floorplan check on the bad case: exit $$status, expected 1"; exit 1; fi; \
 	while read -r fault; do \
 	  grep -qF -- "$$fault" $(FLOW_LOGS)/floorplan_bad.log || { echo "floorplan check missed: $$fault"; exit 1; }; \
-	done < tests/cases/floorplan_bad/expected.txt; \
-	echo "floorplan check: the bad case fails as expected"
+	done < $(FLOORPLAN_BAD)/expected.txt; \
+	echo "floorplan check: the bad case $(FLOORPLAN_BAD) fails as expected"
 
 # GDS: the final DEF streamed with the cells' layouts; the fakeram views ship no layout, so they stay empty
 FLOW_KLAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+  $(foreach macro,$(FLOW_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 FLOW_GDS_CELLS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # GDS of folder/name.def as folder/name.gds; arguments: folder, name, log
@@ -205,7 +222,7 @@ eco-drill-rtl:
 	  d['files'] = [f.replace('rtl/', '$(DRILL_BUILD)/src/rtl/', 1) for f in d['files']]; \
 	  json.dump(d, open('$(DRILL_BUILD)/design.json', 'w'), indent=2)"
 	@echo "drill rtl: eco/drill.patch applied"; mkdir -p $(DRILL_BUILD)/synth
-	@SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(DRILL_RTL)" SYNTH_SDC=$(FLOW_FUNC_SDC) SYNTH_OUT=$(DRILL_BUILD)/synth \
+	@SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(DRILL_RTL)" SYNTH_SDC=$(FLOW_FUNC_SDC) SYNTH_OUT=$(DRILL_BUILD)/synth SYNTH_MACROS="$(FLOW_MACROS)" \
 	  SYNTH_PARAMS="$(if $(INFLIGHT),INFLIGHT=$(INFLIGHT))" $(SYNTH_RUN) > $(DRILL_BUILD)/logs/synth.log 2>&1 \
 	  || { tail -30 $(DRILL_BUILD)/logs/synth.log; exit 1; }
 	@grep -E '^(cells|registers)' $(DRILL_BUILD)/logs/synth.log

@@ -34,7 +34,7 @@ proc macro_grid {name masters m5_pitch m7_pitch} {
   add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $::m6_m7_cut_pitch
   add_pdn_connect -grid $name -layers {M7 M8}
 }
-macro_grid regfiles {fakeregfile_64x64} $macro_strap_pitch $macro_m7_pitch
+macro_grid regfiles [lsearch -all -inline $macro_masters fakeregfile_*] $macro_strap_pitch $macro_m7_pitch
 macro_grid context_table fakeram7_64x256 $macro_strap_pitch $context_table_m7_pitch
 macro_grid parent_table fakeram7_64x28 $parent_table_strap_pitch $macro_m7_pitch
 

@@ -26,6 +26,10 @@ set count_guide_depth 6.0
 # levels between a count bank's macro and its bank module, and that module's read-modify-write registers
 set count_guide_levels 3
 set count_guide_registers {a[0-9]_*}
+# macros whose pin edge gets an M5 keep-out this many um to either side, so that the router reaches their pins
+# along M4 and drops no via onto them; none in the 1.0 GHz block
+set pin_edge_keepout_masters {}
+set pin_edge_keepout 0.06
 
 # pins, by edge
 set pin_layers_horizontal {M4 M6}
@@ -161,11 +165,18 @@ set macro_clock_slew 50
 # larger sizes that the driver of a moved gate's new net may take to keep that slew; 0 in the 1.0 GHz layout,
 # which stays as released (release 1.2), though its count-bank write gates then stay put (run r16)
 set macro_clock_upsize 0
+# A clock gate at its largest size whose loads see more than this slew (ps) on the placement's estimate gets a
+# clock buffer beside it for the group of loads farther away; 0 is off, as in the 1.0 GHz layout
+set clock_gate_split_slew 0
+set clock_gate_split_buffer BUFx4_ASAP7_75t_L
 set setup_margin 0
 # The ECO upsizes the driver of any clock net whose loads see more than the clock-path transition limit of the
 # constraints (set_max_transition -clock_path 65) less the margin, at SS on its extraction, to the next size.
 set clock_slew_limit 65
 set clock_slew_margin 3
+# 1: the ECO reads the constraints after the extraction, so that the port delays hang on the register nearest
+# the mean clock arrival of the extracted tree; 0 in the released layouts (run r19)
+set eco_reference_extracted 0
 set clock_buffer_sizes {2 3 4 6f 8 12f}
 set clock_gate_sizes {1 2 3 4 5}
 set clocked_stages {cts grt route fill}

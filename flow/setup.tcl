@@ -1,17 +1,18 @@
 # Shared set-up of the layout stages: libraries, loading and saving, and the checks every stage runs
 
 source [file join [file dirname [info script]] settings.tcl]
-# A speed grade's overlay sets only the settings in which the grade differs (flow/settings_GRADE.tcl).
-set grade [expr {[info exists env(FLOW_GRADE)] ? $env(FLOW_GRADE) : ""}]
-if {$grade ne ""} { source [file join [file dirname [info script]] settings_$grade.tcl] }
+# A speed grade's or a derivative's overlay sets only the settings in which it differs (flow/settings_VARIANT.tcl).
+set variant [expr {[info exists env(FLOW_VARIANT)] ? $env(FLOW_VARIANT) : ""}]
+if {$variant ne ""} { source [file join [file dirname [info script]] settings_$variant.tcl] }
 
 set design armavir_rte
-# the configuration's name, which the hand-off views carry: armavir_rte, or armavir_rte_GRADE
-set config_name [expr {$grade eq "" ? $design : "${design}_$grade"}]
+# the configuration's name, which the hand-off views carry: armavir_rte, or armavir_rte_VARIANT
+set config_name [expr {$variant eq "" ? $design : "${design}_$variant"}]
 set platform $env(FLOW_HOME)/platforms/asap7
 set build $env(FLOW_BUILD)
 set constraints $env(FLOW_SDC)
-set macro_masters {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
+# the macro masters of the configuration: the derivative adds the 128x64 register file of its count banks
+set macro_masters [expr {[info exists env(FLOW_MACROS)] ? $env(FLOW_MACROS) : {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}}]
 
 set_thread_count 6
 
@@ -198,10 +199,18 @@ proc check_macros {} {
 # Stages from the clock tree on time the ports from the mean arrival at the registers, so the helper in the
 # constraints must know that the tree is there before they are read.
 proc load_stage {stage {corners {slow}}} {
+  load_layout $stage $corners
+  constrain_stage $stage
+}
+
+proc load_layout {stage corners} {
   global build
   read_db $build/$stage/$stage.odb
   read_views 0 $corners
   set_wire_values
+}
+
+proc constrain_stage {stage} {
   if {$stage in $::clocked_stages} { set ::clock_tree_built 1 }
   read_constraints
   if {$stage in $::clocked_stages} { set_propagated_clock [all_clocks] }

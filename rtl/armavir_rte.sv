@@ -1,8 +1,15 @@
 // armavir-rte replication tree expander
+
+// Segments in flight per context, 8 or 16 (doc/spec.rst, Parameters). A configuration that elaborates the top at
+// 16 without overriding its parameter, such as the derivative armavir_rte_inflight16, defines ARMAVIR_RTE_INFLIGHT.
+`ifndef ARMAVIR_RTE_INFLIGHT
+`define ARMAVIR_RTE_INFLIGHT 8
+`endif
+
 module armavir_rte
   import rte_pkg::*;
 #(
-  parameter int INFLIGHT = 8
+  parameter int INFLIGHT = `ARMAVIR_RTE_INFLIGHT
 ) (
   input  logic clk,
   input  logic rst_n,

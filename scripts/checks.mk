@@ -4,7 +4,7 @@
 CHECKS_BUILD ?= build/checks
 CHECK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+  $(foreach macro,$(FLOW_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # expects the bad case's failure: exit status 1 and every line of its expected.txt in the log
 # Arguments: log, check name, case folder
@@ -66,7 +66,7 @@ clock-skew-bad: $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.v
 # layout without spares, and one with a resized spare, a spare not fixed and a register out of reach.
 SPARE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+  $(foreach macro,$(FLOW_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 spare_report = $(PYTHON) scripts/spare_report.py --def $(1) --lef $(SPARE_LEFS) --settings $(FLOW_SETTINGS)
 
 .PHONY: spare-report spare-report-placed spare-report-bad
@@ -141,7 +141,7 @@ port-slack: $(FLOW_BUILD)/final/final.def
 CENSUS_POWER ?=
 CENSUS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+  $(foreach macro,$(FLOW_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 .PHONY: hold-census
 hold-census: $(FLOW_BUILD)/final/final.v $(FLOW_BUILD)/cts/cts.odb $(FLOW_BUILD)/grt/grt.odb
 	@mkdir -p $(CHECKS_BUILD)/hold

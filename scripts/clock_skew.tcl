@@ -4,7 +4,7 @@ set platform $env(FLOW_HOME)/platforms/asap7
 set corner $env(CHECK_CORNER)
 set mode $env(CHECK_MODE)
 set report_file $env(CHECK_REPORT)
-set macro_masters {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
+set macro_masters $env(FLOW_MACROS)
 set_thread_count [expr {[info exists env(CHECK_THREADS)] ? $env(CHECK_THREADS) : 4}]
 
 # views of one corner

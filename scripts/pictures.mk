@@ -3,7 +3,7 @@
 
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+  $(foreach macro,$(FLOW_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 # a speed grade's clock from its name (armavir_rte_1100mhz: 1.1 GHz); the block itself runs at 1.0 GHz
 PICTURE_MHZ = $(patsubst %mhz,%,$(filter %mhz,$(lastword $(subst _, ,$(CONFIG_NAME)))))
 PICTURE_CLOCK = $(if $(PICTURE_MHZ),$(shell awk 'BEGIN { printf "%g", $(PICTURE_MHZ) / 1000 }') GHz speed grade,1.0 GHz)

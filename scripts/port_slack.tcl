@@ -1,7 +1,7 @@
 # Worst slack of each interface's port paths on the final layout, at one corner
 set platform $env(FLOW_HOME)/platforms/asap7
 set corner $env(CHECK_CORNER)
-set macro_masters {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
+set macro_masters $env(FLOW_MACROS)
 set_thread_count 2
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,7 +1,7 @@
 # Interface timing of the routed layout at SS, port by port, for the comparison with the Liberty model
 
 set platform $env(FLOW_HOME)/platforms/asap7
-set macro_masters {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
+set macro_masters $env(FLOW_MACROS)
 set_thread_count 4
 
 # views at SS

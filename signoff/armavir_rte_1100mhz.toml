@@ -12,11 +12,6 @@ sdc = ["constraints/armavir_rte_1100mhz_func.sdc"]
 name = "shift"
 sdc = ["constraints/armavir_rte_1100mhz_shift.sdc"]
 
-# The bench runs at 1 ns (see the Makefile's rule for the design description); power takes its activity from the
-# workload at the grade's period, where that run passes.
-[power]
-workload = "test=workload +period_ns=0.909"
-
 [files]
 synth = "build/armavir_rte_1100mhz/synth/synth.v"
 def = "build/armavir_rte_1100mhz/final/final.def"

@@ -1,0 +1,32 @@
+# armavir_rte layout settings of the derivative inflight16 (doc/spec.rst, Derivative inflight16): an overlay read
+# after flow/settings.tcl, which sets only what the derivative changes; every other setting is the 1.0 GHz block's.
+
+# outline
+# frozen from the first synthesis at INFLIGHT 16: (9,042 um2 of cells + 5,764 um2 of macros) / 0.56 at 1.3:1
+set frozen_core_width 185.382
+set frozen_core_height 142.560
+
+# macros
+# The 128x64 register file's supply rails on M4 end 48 nm inside its pin edge, half as far in as the 64x64's, so a
+# via dropped onto one of its pins breaks the M4 spacing rules to them: with M5 kept off the pin edges the router
+# reaches every count-bank pin along its M4 track (run r19).
+set pin_edge_keepout_masters {fakeregfile_128x64}
+
+# clock tree
+# The driver of a moved macro clock gate's new net may take two larger sizes, as in the 1.1 GHz grade (run r16).
+set macro_clock_upsize 2
+# A count of 16 widens each context's retire registers to 64, and the registers of context 0 stand in two places
+# 50 um apart; the largest gate drove both wires to 63 ps after routing, over the ECO's bound (run r19).
+set clock_gate_split_slew 50
+
+# spares
+# The 1.0 GHz block's pitch gives the same 9 x 7 grid here, 52 clusters and under 1% of the placed cells; a grid
+# of 10 x 8 keeps the share between 1.0 and 1.5%. The band along the context table's east pin edge is kept out,
+# as in the 1.0 GHz block, moved with the table.
+set spare_pitch {19.0 20.0}
+set spare_keepouts {174.5 65.0 179.5 113.8}
+
+# ECO
+# The port delays hang on the register nearest the mean clock arrival of the extracted tree, as in sign-off, in
+# place of the one nearest it on the placement's estimate (run r19).
+set eco_reference_extracted 1
