@@ -1,6 +1,7 @@
 # Synthesis of armavir_rte for gatesyn, at the slow corner.
 # Inputs come from the environment (tools.mk sets them): SYNTH_TOP, SYNTH_RTL, SYNTH_SDC, SYNTH_OUT,
-# and SYNTH_PARAMS (name=value words) if the top takes parameters.
+# SYNTH_MACROS (the macro masters that the configuration holds), and SYNTH_PARAMS (name=value words) if the top
+# takes parameters.
 
 set top $env(SYNTH_TOP)
 set out $env(SYNTH_OUT)
@@ -20,7 +21,7 @@ foreach vt {L SL} {
     $platform/lib/NLDM/asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz \
     $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
 }
-set macros {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
+set macros $env(SYNTH_MACROS)
 read_liberty {*}$cells
 read_liberty {*}[lmap m $macros { string cat $platform/lib/NLDM/$m.lib }]
 

@@ -5,7 +5,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 
-# synthesis: tools/synth.tcl reads SYNTH_TOP, SYNTH_RTL, SYNTH_SDC, SYNTH_OUT and SYNTH_PARAMS
+# synthesis: tools/synth.tcl reads SYNTH_TOP, SYNTH_RTL, SYNTH_SDC, SYNTH_OUT, SYNTH_MACROS and SYNTH_PARAMS
 SYNTH_RUN = $(GATESYN) tools/synth.tcl
 
 # layout: each stage is a Tcl script of OpenROAD commands
@@ -31,7 +31,7 @@ comma := ,
 EQUIV_LIBS = $(foreach tag,LVT SLVT,$(foreach group,INVBUF_$(tag)_SS_nldm_220122 SIMPLE_$(tag)_SS_nldm_211120 \
   AO_$(tag)_SS_nldm_211120 OA_$(tag)_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(tag)_SS_nldm_220123.lib) \
-  $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+  $(foreach macro,$(FLOW_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 .PHONY: equiv-placed
 equiv-placed: $(FLOW_BUILD)/placed/placed.odb
