@@ -6,6 +6,14 @@
 set frozen_core_width 185.382
 set frozen_core_height 142.560
 
+# placement
+# With the 1.0 GHz block's density of 0.70 and routability aim of 0.9, the global route ended 6 tracks over
+# the capacity it may use, on 6 scattered edges; a density of 0.65 with an aim of 0.85 ends with none, and
+# context 28's retire registers, split off their gate at 0.70, come back within 28.4 ps of the flops' mean at
+# SS in place of 48.4 (run r19).
+set place_density 0.65
+set routability_target 0.85
+
 # macros
 # The 128x64 register file's supply rails on M4 end 48 nm inside its pin edge, half as far in as the 64x64's, so a
 # via dropped onto one of its pins breaks the M4 spacing rules to them: with M5 kept off the pin edges the router
@@ -15,8 +23,8 @@ set pin_edge_keepout_masters {fakeregfile_128x64}
 # clock tree
 # The driver of a moved macro clock gate's new net may take two larger sizes, as in the 1.1 GHz grade (run r16).
 set macro_clock_upsize 2
-# A count of 16 widens each context's retire registers to 64, and the registers of context 0 stand in two places
-# 50 um apart; the largest gate drove both wires to 63 ps after routing, over the ECO's bound (run r19).
+# A gate whose registers stand in two places drives both wires: in the first layout context 0's retire gate, at
+# the largest size, reached 63 ps after routing, over the ECO's bound (run r19).
 set clock_gate_split_slew 50
 
 # spares

@@ -35,3 +35,21 @@ armavir_rte_1100mhz,setup_slack_ns,0.009246
 armavir_rte_1100mhz,synth_cells,50724
 armavir_rte_1100mhz,timed_endpoints,66644
 armavir_rte_1100mhz,wire_length_um,548144
+armavir_rte_inflight16,bench_ack_per_kcycle,4000
+armavir_rte_inflight16,bench_ack_to_count_max_cycles,5
+armavir_rte_inflight16,bench_last_ack_to_up_max_cycles,9
+armavir_rte_inflight16,bench_seg_per_kcycle_4child,1000
+armavir_rte_inflight16,bench_seg_per_kcycle_8child,500
+armavir_rte_inflight16,cell_area_um2,11002.8
+armavir_rte_inflight16,core_area_um2,26428.1
+armavir_rte_inflight16,die_area_um2,27863.4
+armavir_rte_inflight16,excepted_endpoints,118
+armavir_rte_inflight16,exceptions,11
+armavir_rte_inflight16,hold_slack_ns,0.003919
+armavir_rte_inflight16,max_delays_ns,8
+armavir_rte_inflight16,period_ns,1
+armavir_rte_inflight16,power_mw,109.796
+armavir_rte_inflight16,setup_slack_ns,0.03897
+armavir_rte_inflight16,synth_cells,63015
+armavir_rte_inflight16,timed_endpoints,77036
+armavir_rte_inflight16,wire_length_um,669901
