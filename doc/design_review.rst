@@ -112,3 +112,44 @@ the run given beside it fails on the patched RTL.
      - medium
      - None in the design: TIMEOUT 0 turns the timeout off by choice, and the specification states the engine's duty.
      - ``ack_messages`` model (shown with the timeout off); ``test=timeout``
+
+Release reviews
+---------------
+
+Each release is reviewed against its own layout and records. A finding gets a row here with the run or test
+that shows it closed; the runs are under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The 1.1 GHz grade's design description ran the bench at 1 ns, because the register-file models compared read and write times in whole ns and found collisions that are not there at 0.909 ns.
+     - medium
+     - The models count time in ps. The grade's design description gives 0.909 ns as the bench's clock, and the 1 ns exception is gone from the Makefile and the notes.
+     - The grade's sign-off with ``--release``, whose bench runs at 0.909 ns (run r21)
+   * - RR-2
+     - Five Python scripts each carried their own LEF reader, so a fix to one left the others as they were.
+     - low
+     - One reader, ``scripts/lef_macros.py``, for every script.
+     - Each script's output on the released layouts of the 1.0 GHz block and the grade, before and after, byte for byte (run r21)
+   * - RR-3
+     - The derivative's first route left 1,157 violations at the pin edges of the 128x64 count banks: their M4 supply rails end 48 nm inside the pin edge, and a via dropped onto a pin breaks the M4 spacing rules to them.
+     - high
+     - An M5 keep-out 0.06 um to either side of each 128x64 pin edge, set in the floorplan, so the router reaches those pins along M4.
+     - Detailed route of the derivative with no violation, and sign-off's drc (runs r19, r20)
+   * - RR-4
+     - At 16 segments each context's retire registers are 64, and context 0's stand in two places 50 um apart; its clock gate, at the largest size, drove both wires to over the ECO's slew bound after routing, and the ECO stopped.
+     - medium
+     - A clock gate at its largest size whose loads see more than 50 ps on the placement's estimate hands its farther loads to a clock buffer beside it (four gates in the derivative; off in the released configurations).
+     - The ECO's clock slew step and the project's clock skew and transition check on the derivative (runs r19, r20)
+   * - RR-5
+     - The records of releases 1.2 and 1.3 gave the block's leakage (2.41 and 2.42 mW, the macros' 2.32 mW included) as that of the standard cells.
+     - low
+     - The standard cells' leakage is given apart: 0.09 mW in the 1.0 GHz block, 0.10 mW in the grade and 0.12 mW in the derivative.
+     - ``make hold-census CENSUS_POWER=...`` on each configuration's sign-off ``power/instances.tsv`` (runs r14, r17, r20)

@@ -292,7 +292,7 @@ Power and drop, TT                          1.0 GHz (r14)               1.1 GHz 
 power on the workload (estimate)            109.3 mW                    120.1 mW
 of which macros                             96.4 mW (52.0 allowance)    105.8 mW (57.2 allowance)
 standard cells                              12.95 mW                    14.37 mW
-of which clock tree / leakage               3.78 / 2.41 mW              4.18 / 2.42 mW
+of which clock tree / leakage               3.78 / 0.09 mW              4.18 / 0.10 mW
 static drop, VDD                            0.97% (6.81 mV)             1.07% (7.49 mV)
 static drop, VSS                            0.92% (6.44 mV)             1.01% (7.08 mV)
 ==========================================  ==========================  ==========================
@@ -300,6 +300,100 @@ static drop, VSS                            0.92% (6.44 mV)             1.01% (7
 The grade's macros are counted at 2.2 mW (single port) and 3.3 mW (1R1W) at full load, the 1.0 GHz figures
 scaled with the clock. In scan test the grade is the 1.0 GHz block's: the same chains, the same 100 MHz shift
 with the same tester budgets, and in run r17 +3,650 ps of setup and +4.1 ps of hold in the shift mode.
+Derivative inflight16
+---------------------
+
+The derivative ``armavir_rte_inflight16`` keeps 16 segments in flight per context (:doc:`spec`, section
+Derivative inflight16). Its ports, packets, registers, clock, modes and port budgets are the 1.0 GHz block's,
+and so are its pin edges, layers and pin order. Its outline is larger, so it needs a place of its own in the
+chip's floorplan and its own abstract view, ``views/armavir_rte_inflight16.lef``. Every figure below is from
+run r20 (``runs/r20_inflight16_signoff.rst``), beside run r14 of the 1.0 GHz block.
+
+==================  ==========================  ==========================
+Outline             1.0 GHz block               derivative
+==================  ==========================  ==========================
+die                 176.796 x 136.890 um        189.702 x 146.880 um
+core                172.476 x 132.570 um        185.382 x 142.560 um
+core inside die     2.16 um on every side       2.16 um on every side
+==================  ==========================  ==========================
+
+Each interface keeps its edge and layers, and its pins are spread over the stretch that the floorplan rule
+gives on the larger die. Centres of the first and last pin along the edge, in um from the die's lower left
+corner (y on the west and east edges, x on the south and north edges); ``flow/pin_order_inflight16.txt`` gives
+every pin:
+
+==============  ======  =======================  =======================
+Pins            Edge    1.0 GHz block            derivative
+==============  ======  =======================  =======================
+``up_*``        west    41.388 to 73.232         47.004 to 80.976
+``in_*``        west    73.548 to 105.616        81.372 to 115.600
+``lane3_*``     east    47.964 to 61.584         57.996 to 71.568
+``lane2_*``     east    61.692 to 75.280         71.676 to 85.264
+``lane1_*``     east    75.372 to 88.976         85.356 to 98.960
+``lane0_*``     east    89.100 to 102.672        99.084 to 112.656
+``ack0_*``      south   2.508 to 44.944          2.508 to 48.144
+``ack1_*``      south   45.612 to 88.080         48.876 to 94.480
+``ack2_*``      south   88.716 to 131.216        95.196 to 140.816
+``ack3_*``      south   131.868 to 174.288       141.564 to 187.216
+clock, test     north   78.156 to 98.640         83.340 to 106.384
+==============  ======  =======================  =======================
+
+Every interface meets its budget. Worst slack of each interface's port paths in ps, setup at SS and hold at FF,
+from ``make port-slack DERIVATIVE=inflight16`` on the derivative's layout with sign-off's parasitics of run r20:
+
+=============  ========  ====================  =============================================
+Interface      Budget    Setup, SS / hold, FF  Worst setup path, derivative
+=============  ========  ====================  =============================================
+west, in       400       +81.0 / +20.2         ``up_ready`` to a retire clock gate
+west, out      400       +161.2 / +61.2        reset synchronizer to ``up_valid``
+east, in       550       +89.2 / +8.3          ``lane2_ready`` to a lane buffer clock gate
+east, out      550       +105.0 / +54.2        a lane buffer register to ``lane3_data[29]``
+south, in      500       +178.2 / +4.3         ``ack2_valid`` to an ack port clock gate
+south, out     500       +158.3 / +62.4        reset synchronizer to ``ack1_ready``
+=============  ========  ====================  =============================================
+
+Over the whole derivative, sign-off gives +39.0 ps of setup at SS and +3.9 ps of hold at FF, so its highest
+clock at SS is 1.041 GHz. Against the routed layout at SS (``make views-ports DERIVATIVE=inflight16``), its SS
+model agrees within 0.2 ps at each interface's worst setup and hold pin and within 15.5 ps at every input pin
+(``ack1_data[58]`` hold); its clock-to-output arcs, with the constraints' derates put on them, lie within 5.4 ps
+of the layout's at every output.
+
+==========================================  ===============  ===============  ===============
+Clock tree, func mode, ps                   SS, 1.0 / der.   TT, 1.0 / der.   FF, 1.0 / der.
+==========================================  ===============  ===============  ===============
+insertion delay, mean of port registers     238.9 / 250.7    170.9 / 181.2    132.8 / 142.4
+skew between port registers                 41.7 / 56.2      29.6 / 47.6      23.8 / 43.1
+port register farthest from the flop mean   28.2 / 28.4      19.9 / 24.6      15.2 / 22.7
+skew over all flops (spares included)       42.9 / 57.0      30.9 / 47.9      24.8 / 43.7
+mean insertion delay, the 18 macros         219.5 / 188.9    157.7 / 137.5    123.0 / 109.0
+worst transition at a clock tree pin        56.9 / 59.1      44.1 / 49.3      39.9 / 45.5
+==========================================  ===============  ===============  ===============
+
+Source: the project's skew check on the derivative's layout (``make clock-skew DERIVATIVE=inflight16``),
+14,592 flops of which 5,125 are on port paths. Sign-off puts the port registers within 29.5 ps of the mean
+clock arrival at SS and the slew at the clock pins at 36.0 ps at TT. The derivative's tree is wider than the
+1.0 GHz block's, because it clocks 2,098 more registers over a larger die; it uses the macro clock advance
+with the driver upsizing of the 1.1 GHz grade (:doc:`spec`, section Clocking).
+
+==========================================  ==========================  ==========================
+Power and drop, TT                          1.0 GHz (r14)               derivative (r20)
+==========================================  ==========================  ==========================
+power on the workload (estimate)            109.3 mW                    109.8 mW
+of which macros                             96.4 mW (52.0 allowance)    96.4 mW (52.0 allowance)
+standard cells                              12.95 mW                    13.41 mW
+of which clock tree / leakage               3.78 / 0.09 mW              4.00 / 0.12 mW
+static drop, VDD                            0.97% (6.81 mV)             1.02% (7.12 mV)
+static drop, VSS                            0.92% (6.44 mV)             0.91% (6.39 mV)
+==========================================  ==========================  ==========================
+
+The views come from ``make views DERIVATIVE=inflight16`` into ``build/armavir_rte_inflight16/views/``, named
+``armavir_rte_inflight16*``, built as the 1.0 GHz block's are (section Hand-off views). The abstract view and
+the Liberty models are committed as ``views/armavir_rte_inflight16.lef`` and
+``views/armavir_rte_inflight16_SS.lib``, ``_TT.lib`` and ``_FF.lib``; the cell in them is still ``armavir_rte``,
+so a chip holds either the 1.0 GHz block or the derivative under that name, not both. In scan test the
+derivative has 16 chains of 907 flops each, shifted at 100 MHz with the 1.0 GHz block's tester budgets
+(+3,557 ps of setup and +3.9 ps of hold in the shift mode). Its 78 spare clusters carry 1,014 cells.
+
 Known limits
 ------------
 

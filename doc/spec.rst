@@ -27,6 +27,7 @@ INFLIGHT sets the count-bank depth (``CONTEXTS * INFLIGHT / BANKS`` words, so 64
 the done bitmaps and the largest child window. The plan set 16 and allowed 8 after the first synthesis,
 keeping the value whose cell count lies nearer 50,000. The first synthesis gave 62,201 cells at 16 and
 49,484 at 8 (``runs/``), so INFLIGHT is 8 and all sizes below are given for 8.
+The derivative ``armavir_rte_inflight16`` elaborates the same RTL at 16 (section `Derivative inflight16`_).
 
 Normal operation
 ----------------
@@ -441,9 +442,10 @@ release 1.0 (r11)                      2,048           2.56 ps          5.33 ps 
 release 1.1 (r13)                      1,425           5.23 ps          6.17 ps      +1.9 ps
 release 1.2, 1.0 GHz (r16)             1,900           4.07 ps          5.32 ps      +1.3 ps
 1.1 GHz grade (r16, r17)               1,272           1.19 ps          4.01 ps      +4.1 ps
+derivative inflight16 (r20)            1,640           2.97 ps          8.79 ps      +3.9 ps
 =====================================  ==============  ===============  ===========  ===================
 
-Both configurations use 2.6 ps. The grade's own layout needs 1.2 ps. The 1.0 GHz layout would take 4.1 ps,
+Every configuration uses 2.6 ps. The grade's own layout needs 1.2 ps and the derivative's 3.0 ps. The 1.0 GHz layout would take 4.1 ps,
 but a higher margin buys little there: a trial with 5.3 ps on release 1.1 (run r12) put in 860 hold cells
 in place of 607 for 14 ps less setup slack, and one with 3.9 ps on the grade (run r16) put in 1,231 in
 place of 1,105 for 1.4 ps more hold slack at FF.
@@ -532,6 +534,98 @@ limit, the throughput and latency goals in cycles, and the outline. The grade's 
 settings are those of ``flow/settings.tcl`` with the overlay ``flow/settings_1100mhz.tcl``, which sets only what
 the grade changes.
 
+Derivative inflight16
+---------------------
+
+The derivative ``armavir_rte_inflight16`` keeps the planned 16 segments in flight per context, for NICs whose
+receive paths keep more segments outstanding. It is the RTL of the 1.0 GHz block elaborated at INFLIGHT = 16,
+with the 1.0 GHz block's bench, constraints, clock, modes and port budgets, in an outline, floorplan and layout
+of its own. Its sign-off level carries the same name (``make signoff DERIVATIVE=inflight16``).
+
+====================================  ==========================  ==========================
+Item                                  1.0 GHz block               derivative
+====================================  ==========================  ==========================
+count banks                           8 ``fakeregfile_64x64``     8 ``fakeregfile_128x64``
+count-bank words per context          one                         two (word ``{ctx, seq[3]}``)
+done, aborted and armed bitmaps       64 x 8                      64 x 16
+retire window and run mask            8 slots                     16 slots
+largest child window                  8                           16
+macro area                            5,385 um2                   5,764 um2
+====================================  ==========================  ==========================
+
+Elaboration. The top's ``INFLIGHT`` parameter takes its default from the macro ``ARMAVIR_RTE_INFLIGHT``, which
+is 8 unless the compile defines it. Sign-off elaborates the top from the design description, which carries no
+parameters, and the locked bench instantiates ``armavir_rte`` as written, so a thin top of another name would
+need a bench of its own. The derivative's design description (made by the Makefile in
+``build/armavir_rte_inflight16/design.json``) defines the macro as 16 and lists the 128x64 register file among
+the macros, and the flow passes ``INFLIGHT=16`` to synthesis. Without the define the elaboration is the 1.0
+GHz block's, and the final DEFs of the 1.0 GHz block and the grade build byte for byte as released (run r21).
+
+Outline. Synthesis at 16 gave 63,033 cells (against the estimate of about 63,000) and 9,042 um2 of standard
+cells by the LEF. By the floorplan rule the core is (9,042 + 5,764) / 0.56 = 26,439 um2, 185.39 um wide at
+1.3 to 1, rounded to 3,433 sites and 528 rows:
+
+============  ===========  ============  ===========
+Outline       Width (um)   Height (um)   Area (um2)
+============  ===========  ============  ===========
+Core          185.382      142.560       26,428
+Die           189.702      146.880       27,863
+============  ===========  ============  ===========
+
+The starting utilization is 56.0% and the die stays under the 28,500 um2 that the derivative's limits allow.
+The outline is frozen with the derivative's settings (``flow/settings_inflight16.tcl``).
+
+Floorplan. The macro rows, pin edges, pin layers and pin order are the 1.0 GHz block's, and every channel
+width follows from the same rule on the wider die: both rows' channels are 23.70 um (21.12 um in the 1.0 GHz
+block), and the count row, 33.6 um tall, still fits under the tables, 10 um above the south edge. Each
+interface's pins are spread over its stretch of the longer edges (:doc:`floorplan`, section Pins). The grid
+keeps its pitches. A 128x64 bank draws the same 3 mW as a 64x64 one over a taller macro, whose M4 supply
+rails stand twice as close, so the M5 macro straps at 2.16 um cross 88 rails in place of 37, and the M7 straps
+over each bank keep their 4.32 um pitch for the same current. The spare grid is 10 by 8 where the 1.0 GHz pitch
+gave 9 by 7 and 52 clusters, under 1% of the derivative's placed cells, and the context table's keep-out
+band moves with the table (x 174.5 to 179.5, y 65.0 to 113.8 um).
+
+Two settings exist for the derivative alone. The 128x64 register file's M4 supply rails end 48 nm inside its
+pin edge, half as far in as the 64x64's, so a via dropped onto one of its pins breaks the M4 spacing rules to
+them. An M5 keep-out 0.06 um to either side of each 128x64 pin edge makes the router reach those pins along
+M4 (run r19). At 16 slots each context's retire registers number 64, and the tree builder hangs a gated
+branch's leaf buffers straight on its gate, so where a context's registers stand in two places the gate
+drives both wires. A clock gate already at the largest size whose loads see more than 50 ps on the
+placement's estimate hands its farther group of loads to a ``BUFx4`` beside it (four gates, run r19).
+
+Constraints. ``constraints/armavir_rte_inflight16_func.sdc`` and ``_shift.sdc`` are the 1.0 GHz block's, with
+the 128x64 register file among the typical-only macros that get the 10% derate.
+
+Results, from the whole sign-off of run r20:
+
+=====================================  ======================  ======================  =========================
+Figure                                 1.0 GHz block (r14)     derivative (r20)        derivative's target
+=====================================  ======================  ======================  =========================
+setup slack, func, SS                  +34.9 ps                +39.0 ps                at least 0
+highest clock at SS                    1.036 GHz               1.041 GHz               reported
+hold slack, func, SS / FF              +17.3 / +1.3 ps         +15.1 / +3.9 ps         at least 0
+shift, setup / hold                    +3,597 / +1.3 ps        +3,557 / +3.9 ps        at least 0
+port registers from the mean, SS       26.6 ps                 29.5 ps                 at most 50 ps
+clock-pin slew, TT                     36.0 ps                 36.0 ps                 at most 60 ps
+worst clock-tree pin, SS               56.9 ps                 59.1 ps                 at most 65 ps
+standard-cell power, TT                12.95 mW                13.41 mW                at most 16.8 mW
+of which clock tree / leakage          3.78 / 0.09 mW          4.00 / 0.12 mW          reported
+static drop, VDD / VSS                 0.97% / 0.92%           1.02% / 0.91%           at most 2%
+SLVT share                             1.4%                    1.5%                    at most 28%
+hold-repair cells                      686                     378                     at most 2,000
+spare cells, share of placed cells     676, 1.2%               1,014, 1.4%             1.0 to 1.5%
+largest register-to-cluster distance   21.0 um                 19.6 um                 at most 25 um
+cells, synthesis / placed              50,185 / 58,542         63,015 / 73,242         about 63,000
+=====================================  ======================  ======================  =========================
+
+The highest clock is the period less the worst setup slack at SS: 1 / (1.000 - 0.0390) ns. Where the 1.0 GHz
+block is set by the retire bitmap, the derivative is set by ack port 1's ``entry0`` registers into port 0's
+clock-gate enable (``make path-classes``: class other). Its retire bitmap, 16 slots wide, ends at +52.6 ps in
+the flow's own timing of the final layout, behind the count-bank read-modify-write at +49.9 ps and that path
+at +30.6 ps. The flow and its margins are the 1.0 GHz block's, with the hold margin of 2.6 ps: on the
+derivative's layout the 99th percentile of the estimate against extraction is 2.97 ps (1,640 ends within
+15 ps, run r20), and the repair on extracted parasitics leaves sign-off's hold at FF at +3.9 ps.
+
 Memories
 --------
 
@@ -544,7 +638,7 @@ Child banks         ``fakeregfile_64x64``    8      1R1W, mask on   lookup read,
 Count banks         ``fakeregfile_64x64``    8      1R1W, mask on   acks, issue, retire
 ==================  =======================  =====  ==============  =========================
 
-At INFLIGHT = 16 the count banks would be ``fakeregfile_128x64``. The macro area is 5,385 um2 at
+At INFLIGHT = 16, in the derivative, the count banks are ``fakeregfile_128x64``. The macro area is 5,385 um2 at
 INFLIGHT = 8 (5,764 um2 at 16). Every macro sits behind a wrapper in ``rtl/``
 that also holds the clock gates of its clock pins. The simulation models are the project's own, in
 ``tb/models/``. A read returns the word at the read edge. A read of a word that is written at the same edge

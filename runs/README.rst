@@ -35,8 +35,14 @@ r17    90811d0     whole sign-off, 1.1     +9.2       0      +4.1       1       
                    GHz grade
 r18    3eecdea     release runs, both      +34.9,     0      +1.3,      1         0      9,044,      ``r18_release_1_3.rst``
                    configurations          +9.2              +4.1                         9,128
-=====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
+r19    see record  whole sign-off of the   +53.5      0      -0.3       6         0      11,026      ``r19_inflight16_layout.rst``
+                   derivative's first
+                   layout, FAIL on hold
+r20    584e553     whole sign-off,         +39.0      0      +3.9       0         0      11,003      ``r20_inflight16_signoff.rst``
+                   derivative inflight16
+R21_ROW=====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run of each configuration, which ``signoff run --record`` writes, are
 in ``signoff.csv``. The layout picture of the 1.0 GHz block's last whole run is ``layout.png``, and the
-placement pictures by unit are ``placement.png`` (1.0 GHz) and ``placement_1100mhz.png`` (the grade).
+derivative's is ``layout_inflight16.png``. The placement pictures by unit are ``placement.png`` (1.0 GHz),
+``placement_1100mhz.png`` (the grade) and ``placement_inflight16.png`` (the derivative).

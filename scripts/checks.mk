@@ -111,13 +111,13 @@ floorplan-tables-bad:
 # so not part of own-checks
 PORTS_WORK = $(FLOW_VIEWS)/work
 .PHONY: views-ports
-views-ports: $(FLOW_VIEWS)/$(DESIGN)_SS.lib $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.spef
+views-ports: $(FLOW_VIEWS)/$(CONFIG_NAME)_SS.lib $(FLOW_BUILD)/final/final.def $(FLOW_BUILD)/final/final.spef
 	@mkdir -p $(PORTS_WORK) && rm -f $(PORTS_WORK)/ports_layout.txt
 	@PORTS_DEF=$(FLOW_BUILD)/final/final.def PORTS_SPEF=$(FLOW_BUILD)/final/final.spef PORTS_SDC=$(FLOW_FUNC_SDC) \
 	  PORTS_WORK=$(PORTS_WORK) PORTS_OUT=$(PORTS_WORK)/ports_layout.txt \
 	  openroad -exit -no_init scripts/view_ports.tcl > $(PORTS_WORK)/ports.log 2>&1 \
 	  || { tail -20 $(PORTS_WORK)/ports.log; exit 1; }
-	@$(PYTHON) scripts/view_ports.py --liberty $(FLOW_VIEWS)/$(DESIGN)_SS.lib --layout $(PORTS_WORK)/ports_layout.txt \
+	@$(PYTHON) scripts/view_ports.py --liberty $(FLOW_VIEWS)/$(CONFIG_NAME)_SS.lib --layout $(PORTS_WORK)/ports_layout.txt \
 	  --constraints $(FLOW_FUNC_SDC) --output $(FLOW_VIEWS)/ports.txt
 
 # Worst slack of each interface's port paths at SS and FF, on the final layout with the parasitics of the last
