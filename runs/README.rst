@@ -40,7 +40,7 @@ r19    see record  whole sign-off of the   +53.5      0      -0.3       6       
                    layout, FAIL on hold
 r20    584e553     whole sign-off,         +39.0      0      +3.9       0         0      11,003      ``r20_inflight16_signoff.rst``
                    derivative inflight16
-R21_ROW=====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
+=====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run of each configuration, which ``signoff run --record`` writes, are
 in ``signoff.csv``. The layout picture of the 1.0 GHz block's last whole run is ``layout.png``, and the
