@@ -40,6 +40,9 @@ r19    see record  whole sign-off of the   +53.5      0      -0.3       6       
                    layout, FAIL on hold
 r20    584e553     whole sign-off,         +39.0      0      +3.9       0         0      11,003      ``r20_inflight16_signoff.rst``
                    derivative inflight16
+r21    584e553     release runs, three     +34.9,     0      +1.3,      1, 1, 0   0      9,044,      ``r21_release_1_4.rst``
+                   configurations          +9.2,             +4.1,                        9,128,
+                                           +39.0             +3.9                         11,003
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run of each configuration, which ``signoff run --record`` writes, are
