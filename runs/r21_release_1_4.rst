@@ -64,5 +64,5 @@ CI
 
 CI (``.ci/run``) on a clean clone of commit 584e553, with the derivative's part added (its lock, design
 description and bench, flow to placement, constraints, floorplan check and its bad case, spare report,
-equivalence and early sign-off), passed in 19.5 minutes while a release run shared the machine. On a clean clone of commit 91a3b87, alone on the
-machine, it passed in 14.8 minutes.
+equivalence and early sign-off), passed in 19.5 minutes while a release run shared the machine. On a clean
+clone of commit 91a3b87, alone on the machine, it passed in 14.8 minutes.
