@@ -10,6 +10,15 @@ design = "build/armavir_rte_inflight16/design.json"
 name = "fakeregfile_128x64"
 model = ["tb/models/macro_monitor_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 
+# directed runs of the top contexts and slots, on the locked bench's models and scoreboard
+[[extra_bench]]
+top = "armavir_rte_directed_tb"
+files = ["tb/models/macro_monitor_pkg.sv", "tb/rte_tb_if.sv", "tb/rte_tb_pkg.sv", "tb/rte_env_pkg.sv",
+         "tests/bench/armavir_rte_directed_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=shared_banks", "+test=late_acks"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/armavir_rte_inflight16_func.sdc"]
