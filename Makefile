@@ -7,10 +7,14 @@ PYTHON ?= python3
 # Speed grades) from the same RTL, with its own constraints, settings overlay and build folder. DERIVATIVE=inflight16
 # builds the derivative with 16 segments in flight per context (doc/spec.rst, Derivative inflight16): the same RTL
 # elaborated at INFLIGHT 16, in its own outline, with its own pin order, settings overlay, constraints and layout.
+# OUTLINE=compact builds the 1.0 GHz block in the compact outline (doc/spec.rst, Compact outline): the same RTL,
+# constraints, pin edges and port timing, with its own floorplan, pin order, settings overlay and layout.
 GRADE ?=
 DERIVATIVE ?=
+OUTLINE ?=
 GRADES := 1100mhz
 DERIVATIVES := inflight16
+OUTLINES := compact
 ifneq ($(GRADE),)
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error unknown GRADE $(GRADE); the grades are $(GRADES))
@@ -24,8 +28,16 @@ ifneq ($(GRADE),)
 $(error GRADE and DERIVATIVE name two configurations; give one)
 endif
 endif
-# the configuration's suffix: a grade's or a derivative's name, empty for the 1.0 GHz block
-VARIANT := $(GRADE)$(DERIVATIVE)
+ifneq ($(OUTLINE),)
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error unknown OUTLINE $(OUTLINE); the outlines are $(OUTLINES))
+endif
+ifneq ($(GRADE)$(DERIVATIVE),)
+$(error OUTLINE names a configuration of its own; give it without GRADE or DERIVATIVE)
+endif
+endif
+# the configuration's suffix: a grade's, a derivative's or an outline's name, empty for the 1.0 GHz block
+VARIANT := $(GRADE)$(DERIVATIVE)$(OUTLINE)
 CONFIG_NAME := armavir_rte$(if $(VARIANT),_$(VARIANT))
 CONFIG := signoff/$(CONFIG_NAME).toml
 FLOW_BUILD := build/$(CONFIG_NAME)
@@ -88,11 +100,14 @@ ci: signoff-sources model-test placed floorplan-check floorplan-check-bad spare-
   constraints-check constraints-check-bad signoff-early
 	$(MAKE) GRADE=1100mhz ci-grade
 	$(MAKE) DERIVATIVE=inflight16 ci-derivative
+	$(MAKE) OUTLINE=compact ci-outline
 
 ci-grade: signoff-design placed constraints-check floorplan-check spare-report-placed equiv-placed signoff-early
 
 ci-derivative: signoff-bench placed constraints-check floorplan-check floorplan-check-bad spare-report-placed equiv-placed \
   signoff-early
+
+ci-outline: signoff-design placed constraints-check floorplan-check floorplan-check-bad spare-report-placed signoff-early
 
 test: ci
 
@@ -104,4 +119,4 @@ signoff: final views floorplan-check constraints-check own-checks sim-latency-ro
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/armavir_rte build/armavir_rte_1100mhz build/armavir_rte_inflight16 build/signoff build/sim
+	rm -rf build/armavir_rte build/armavir_rte_1100mhz build/armavir_rte_inflight16 build/armavir_rte_compact build/signoff build/sim

@@ -52,6 +52,30 @@ proc far_group {gate loads} {
   return [lmap place [lindex $groups $far] { lindex $place 3 }]
 }
 
+# The far group moves to a copy of the gate beside it, on the gate's own clock and enable nets. Both groups then
+# stand one gate below the tree's leaf, as the tree builder balanced them, where a buffer would add its delay to
+# the far group alone.
+proc clone_gate {gate far} {
+  set block [ord::get_db_block]
+  set name "[$gate getName]_split"
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "GCLK"} continue
+    [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  set net [odb::dbNet_create $block "${name}_gclk"]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [$gate getLocation] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+}
+
 proc split_gate_nets {limit buffer report} {
   set file [open $report w]
   if {$limit <= 0} {
@@ -70,15 +94,19 @@ proc split_gate_nets {limit buffer report} {
     if {$before <= $limit || [llength $loads] < 2} continue
     set far [far_group $gate $loads]
     if {![llength $far] || [llength $far] == [llength $loads]} continue
-    set pins [lmap iterm $far { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    lassign [$gate getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $buffer -load_pins $pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clksplit -net_name clksplit
+    if {$buffer eq "clone"} {
+      clone_gate $gate $far
+    } else {
+      set pins [lmap iterm $far { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+      lassign [$gate getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clksplit -net_name clksplit
+    }
     estimate_parasitics -placement
     set after [worst_load_slew [lindex [gate_net_loads $gate] 1]]
     puts $file [format "%s: %d of %d loads behind %s, worst load slew %.1f to %.1f ps" [$gate getName] [llength $far] \
-      [llength $loads] $buffer $before $after]
+      [llength $loads] [expr {$buffer eq "clone" ? "a copy of the gate" : $buffer}] $before $after]
     incr splits
   }
   puts $file "gate splits: $splits"

@@ -116,15 +116,24 @@ set context_x [expr {$x1 - $east_strip - $context_width}]
 set context_y [expr {$child_bottom - $context_table_gap - $context_height}]
 place_inside $context_table $context_x $context_y MY
 lassign [macro_size $parent_table] parent_width parent_height
-set parent_x [expr {$x1 - $east_strip - $parent_width}]
-set parent_y [expr {$context_y - $parent_table_gap - $parent_height}]
-place_inside $parent_table $parent_x $parent_y MY
+if {$parent_table_side eq "below"} {
+  set parent_x [expr {$x1 - $east_strip - $parent_width}]
+  set parent_y [expr {$context_y - $parent_table_gap - $parent_height}]
+  place_inside $parent_table $parent_x $parent_y MY
+} elseif {$parent_table_side eq "west"} {
+  # beside the context table's top, pins facing the band
+  set parent_x [expr {$context_x - $parent_table_gap - $parent_width}]
+  set parent_y [expr {$context_y + $context_height - $parent_height}]
+  place_inside $parent_table $parent_x $parent_y R0
+} else {
+  error "parent_table_side is $parent_table_side, not below or west"
+}
 
 # count banks in the south row, lifted for the ack registers; the row runs under the tables only if it fits there
 lassign [macro_size [lindex $count_banks 0]] count_width count_height
 set count_bottom [expr {$y0 + $count_lift}]
 set count_top [expr {$count_bottom + $count_height}]
-if {$count_top + $macro_halo * 2 <= $parent_y} {
+if {$count_top + $macro_halo * 2 <= min($parent_y, $context_y)} {
   set count_right $x1
 } else {
   set count_right [expr {$context_x - $count_channel_min}]
@@ -149,7 +158,7 @@ foreach inst [$block getInsts] {
 
 # Each count bank's read-modify-write registers are guided to a strip in front of its pins.
 set depth [expr {min($count_guide_depth, $count_gap / 2.0 - $macro_halo)}]
-foreach {bank side edge} $count_edges {
+foreach {bank side edge} [expr {$count_guide_type eq "none" ? {} : $count_edges}] {
   if {$side eq "west"} {
     set box [list [expr {$edge - $macro_halo - $depth}] $count_bottom [expr {$edge - $macro_halo}] $count_top]
   } else {
@@ -157,7 +166,7 @@ foreach {bank side edge} $count_edges {
   }
   set name "guide_[regsub -all {[^A-Za-z0-9]+} $bank _]"
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType SUGGESTED
+  $region setRegionType $count_guide_type
   odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
   set group [odb::dbGroup_create $region $name]
   set prefix "[join [lrange [split $bank .] 0 end-$count_guide_levels] .]."

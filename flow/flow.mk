@@ -9,10 +9,11 @@ FLOW_BUILD ?= build/$(CONFIG_NAME)
 FLOW_RTL ?= rtl/rte_pkg.sv $(filter-out rtl/rte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_FUNC_SDC ?= constraints/$(CONFIG_NAME)_func.sdc
 FLOW_SHIFT_SDC ?= constraints/$(CONFIG_NAME)_shift.sdc
-# The settings shared by every configuration, then the grade's or derivative's overlay, which sets only what
-# differs; the derivative has a pin order of its own, for its longer edges
+# The settings shared by every configuration, then the grade's, derivative's or outline's overlay, which sets only
+# what differs; the derivative and the compact outline have pin orders of their own, spread over their edges
 FLOW_SETTINGS = flow/settings.tcl $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
-FLOW_PIN_ORDER = flow/pin_order$(if $(DERIVATIVE),_$(DERIVATIVE)).txt
+OWN_OUTLINE = $(DERIVATIVE)$(OUTLINE)
+FLOW_PIN_ORDER = flow/pin_order$(if $(OWN_OUTLINE),_$(OWN_OUTLINE)).txt
 FLOW_MACROS ?= fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64
 FLOW_COMMON = flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_FUNC_SDC)
 FLOW_LOGS = $(FLOW_BUILD)/logs
@@ -79,12 +80,13 @@ floorplan-check: $(FLOW_BUILD)/placed/placed.odb
 	  --pin-order $(FLOW_PIN_ORDER) --netlist $(FLOW_BUILD)/synth/synth.v
 
 # The derivative's pin order: the pins, order and layers of flow/pin_order.txt, spread by the floorplan rule over
-# its own outline (doc/floorplan.rst, Pins). make pin-order DERIVATIVE=inflight16 writes it again.
+# its own outline (doc/floorplan.rst, Pins). make pin-order DERIVATIVE=inflight16 writes it again, and make pin-order
+# OUTLINE=compact the compact outline's.
 .PHONY: pin-order
 pin-order:
-	@[ -n "$(DERIVATIVE)" ] || { echo "pin-order: the 1.0 GHz block's pin order is the template; give DERIVATIVE"; exit 1; }
+	@[ -n "$(OWN_OUTLINE)" ] || { echo "pin-order: the 1.0 GHz block's pin order is the template; give DERIVATIVE or OUTLINE"; exit 1; }
 	$(PYTHON) scripts/spread_pins.py --template flow/pin_order.txt --settings $(FLOW_SETTINGS) \
-	  --count-master fakeregfile_128x64 --lef $(foreach macro,$(FLOW_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	  --count-master $(if $(DERIVATIVE),fakeregfile_128x64,fakeregfile_64x64) --lef $(foreach macro,$(FLOW_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
 	  --output $(FLOW_PIN_ORDER)
 
 # picture of a stage, for instance: make picture-placed
@@ -94,13 +96,13 @@ picture-%: %
 
 # The floorplan check must fail on its bad case, with every fault listed there. The derivative's case is checked
 # against the derivative's own settings and pin order.
-FLOORPLAN_BAD = tests/cases/floorplan_bad$(if $(DERIVATIVE),_$(DERIVATIVE))
+FLOORPLAN_BAD = tests/cases/floorplan_bad$(if $(OWN_OUTLINE),_$(OWN_OUTLINE))
 .PHONY: floorplan-check-bad
 floorplan-check-bad:
 	@mkdir -p $(FLOW_LOGS)
 	@$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/layout.def \
-	  --settings $(if $(DERIVATIVE),$(FLOW_SETTINGS),flow/settings.tcl) \
-	  --pin-order $(if $(DERIVATIVE),$(FLOW_PIN_ORDER),$(FLOORPLAN_BAD)/pin_order.txt) \
+	  --settings $(if $(OWN_OUTLINE),$(FLOW_SETTINGS),flow/settings.tcl) \
+	  --pin-order $(if $(OWN_OUTLINE),$(FLOW_PIN_ORDER),$(FLOORPLAN_BAD)/pin_order.txt) \
 	  > $(FLOW_LOGS)/floorplan_bad.log; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "floorplan check on the bad case: exit $$status, expected 1"; exit 1; fi; \
 	while read -r fault; do \

@@ -20,9 +20,13 @@ set child_channel_min 12.0
 set context_table_gap 4.0
 set east_strip 12.0
 set parent_table_gap 2.0
+# the parent table below the context table, or beside it on its west side
+set parent_table_side below
 set count_lift 10.0
 set count_channel_min 6.0
 set count_guide_depth 6.0
+# region type of the guides (SUGGESTED, FENCE or none)
+set count_guide_type SUGGESTED
 # levels between a count bank's macro and its bank module, and that module's read-modify-write registers
 set count_guide_levels 3
 set count_guide_registers {a[0-9]_*}
@@ -38,6 +42,9 @@ set pins_west {in_valid in_ready in_data up_valid up_ready up_data}
 set pins_east {lane0_valid lane0_ready lane0_data lane1_valid lane1_ready lane1_data lane2_valid lane2_ready lane2_data lane3_valid lane3_ready lane3_data}
 set pins_south {ack0_valid ack0_ready ack0_data ack1_valid ack1_ready ack1_data ack2_valid ack2_ready ack2_data ack3_valid ack3_ready ack3_data}
 set pins_north {clk rst_n scan_en test_mode scan_in scan_out}
+# The lane pins stretch down from the context table's top at least this far, as in the 1.0 GHz block, since the
+# east edge is the block's densest routing spot.
+set lane_stretch_min 54.8
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -112,6 +119,8 @@ set spare_tie_low TIELOx1_ASAP7_75t_L
 # cluster's and the register's own extent. Grid pitch (x y), sampling step and the clearance from the core edge,
 # the macros' halos and the keep-out boxes.
 set spare_reach 25.0
+# share of the placed cells, in percent, that the spare cells must make up
+set spare_share {1.0 1.5}
 set spare_cover 22.5
 set spare_pitch {21.5 22.0}
 set spare_sample 1.08
@@ -119,6 +128,9 @@ set spare_edge 2.0
 # Keep-out boxes, four numbers each (x0 y0 x1 y1), where global routing is tight (runs r12, r13): the band along the context table's
 # east pin edge, and the strip under count bank 4 beside the grid's M5 strap at x = 99.8.
 set spare_keepouts {161.6 55.0 166.6 103.8 96.0 2.16 104.0 11.2}
+# Keep-out boxes that follow the placed context table, four numbers each: x from its pin edge, y from its bottom,
+# x from its pin edge, y from its top
+set spare_keepouts_context {}
 
 # placement
 # 0.70 since release 1.2: with the spare clusters fixed in the rows, placement at 0.60 spread the registers and
@@ -168,6 +180,7 @@ set macro_clock_upsize 0
 # A clock gate at its largest size whose loads see more than this slew (ps) on the placement's estimate gets a
 # clock buffer beside it for the group of loads farther away; 0 is off, as in the 1.0 GHz layout
 set clock_gate_split_slew 0
+# the cell that takes the far group: a clock buffer, or clone for a copy of the gate on its clock and enable
 set clock_gate_split_buffer BUFx4_ASAP7_75t_L
 set setup_margin 0
 # The ECO upsizes the driver of any clock net whose loads see more than the clock-path transition limit of the

@@ -42,13 +42,28 @@ for {set x [expr {$core_x0 + $spare_sample / 2}]} {$x < $core_x1} {set x [expr {
     if {![in_boxes $x $y $macro_boxes]} { lappend targets [list $x $y] }
   }
 }
+set keepouts {}
+foreach {x0 y0 x1 y1} $spare_keepouts { lappend keepouts [list $x0 $y0 $x1 $y1] }
+# boxes measured from the context table's pin edge, bottom and top
+if {[llength $spare_keepouts_context]} {
+  set context [lindex [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+    set inst
+  }] 0]
+  set box [$context getBBox]
+  set edge [expr {([$context getOrient] in {MY R180} ? [$box xMax] : [$box xMin]) / $dbu}]
+  foreach {dx0 dy0 dx1 dy1} $spare_keepouts_context {
+    set keepout [list [expr {$edge + $dx0}] [expr {[$box yMin] / $dbu + $dy0}] [expr {$edge + $dx1}] \
+      [expr {[$box yMax] / $dbu + $dy1}]]
+    lappend keepouts $keepout
+    puts [format "spares: keep-out %.2f %.2f %.2f %.2f beside the context table" {*}$keepout]
+  }
+}
 proc legal_place {x y} {
-  global core_x0 core_y0 core_x1 core_y1 spare_edge macro_boxes spare_keepouts
+  global core_x0 core_y0 core_x1 core_y1 spare_edge macro_boxes keepouts
   if {$x < $core_x0 + $spare_edge || $x > $core_x1 - $spare_edge} { return 0 }
   if {$y < $core_y0 + $spare_edge || $y > $core_y1 - $spare_edge} { return 0 }
   if {[in_boxes $x $y $macro_boxes $spare_edge]} { return 0 }
-  set keepouts {}
-  foreach {x0 y0 x1 y1} $spare_keepouts { lappend keepouts [list $x0 $y0 $x1 $y1] }
   if {[in_boxes $x $y $keepouts $spare_edge]} { return 0 }
   return 1
 }

@@ -308,6 +308,16 @@ def check(args):
             blocked = [value / dbu for value in blockage]
             if blocked[0] < front[2] and front[0] < blocked[2] and blocked[1] < front[3] and front[1] < blocked[3]:
                 faults.append(f"macros: a placement blockage stands in front of the pins of {name}")
+    tables = {roles[name]: box for name, box in boxes.items() if roles[name] in ("context table", "parent table")}
+    side = settings.get("parent_table_side", "below")
+    if len(tables) == 2:
+        parent, context = tables["parent table"], tables["context table"]
+        beside = parent[2] <= context[0] + 1e-6 and parent[1] >= context[1] - 1e-6 and parent[3] <= context[3] + 1e-6
+        below = parent[3] <= context[1] + 1e-6
+        if side == "west" and not beside:
+            faults.append("macros: the parent table does not stand beside the context table on its west side")
+        elif side == "below" and not below:
+            faults.append("macros: the parent table does not stand below the context table")
     names = sorted(boxes)
     for first in range(len(names)):
         for second in range(first + 1, len(names)):
@@ -370,6 +380,12 @@ def check(args):
     for prefix, side in sides.items():
         if prefix not in buses:
             faults.append(f"pins: no port {prefix}")
+    lanes = [along for bus, bits in buses.items() if sides.get(bus) == "east" for _, along in bits]
+    if "lane_stretch_min" in settings and len(lanes) > 1:
+        stretch = (max(lanes) - min(lanes)) * len(lanes) / (len(lanes) - 1)
+        # pins sit on their layer's tracks, so the stretch may come out a track short
+        if stretch < settings["lane_stretch_min"] - 0.064:
+            faults.append(f"pins: the lane pins stretch {stretch:.3f} um, below {settings['lane_stretch_min']}")
     faults += check_pin_order(design, dbu, read_pin_order(args.pin_order))
 
     # routing layers

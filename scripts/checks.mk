@@ -81,12 +81,17 @@ spare-report-placed: $(FLOW_BUILD)/placed/placed.odb
 	@$(call spare_report,$(FLOW_BUILD)/placed/placed.def) > $(CHECKS_BUILD)/spares/spare_report_placed.log; \
 	  status=$$?; tail -1 $(CHECKS_BUILD)/spares/spare_report_placed.log; exit $$status
 
+# The keep-out case holds a cluster in front of the context table's pin edge, checked with the compact outline's
+# keep-outs, which follow the table.
 spare-report-bad:
 	@mkdir -p $(CHECKS_BUILD)/spares
 	@for case in spare_report_none spare_report_far; do \
 	  $(call spare_report,tests/cases/$$case/layout.def) > $(CHECKS_BUILD)/spares/$$case.log; \
 	  $(call check_expect_failure,$(CHECKS_BUILD)/spares/$$case.log,spare report,tests/cases/$$case); \
 	done
+	@$(PYTHON) scripts/spare_report.py --def tests/cases/spare_report_keepout/layout.def --lef $(SPARE_LEFS) \
+	  --settings flow/settings.tcl flow/settings_compact.tcl > $(CHECKS_BUILD)/spares/spare_report_keepout.log; \
+	  $(call check_expect_failure,$(CHECKS_BUILD)/spares/spare_report_keepout.log,spare report,tests/cases/spare_report_keepout)
 
 # all of the project's own checks and their bad cases
 .PHONY: own-checks

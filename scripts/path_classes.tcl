@@ -44,18 +44,29 @@ foreach path $paths {
   set class [path_class $start $end]
   incr count($class)
   if {$slack < 50} { incr near($class) }
-  if {$worst($class) eq "" || $slack < [lindex $worst($class) 0]} { set worst($class) [list $slack $start $end] }
+  if {$worst($class) eq "" || $slack < [lindex $worst($class) 0]} { set worst($class) [list $slack $start $end $path] }
+}
+
+# clock arrival at the launching and the capturing cell's clock pin, in ps; - for a port
+proc clock_arrival {pin} {
+  if {[get_property $pin is_port]} { return - }
+  set clock_pin [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+  if {$clock_pin eq ""} { return - }
+  return [format %.1f [get_property $clock_pin arrival_max]]
 }
 
 set out [open $env(CLASS_OUT) w]
-puts $out [format "%-16s %11s %9s %10s  %s" class "ends < 1 ns" "< 50 ps" "worst ps" "worst path"]
+puts $out [format "%-16s %11s %9s %10s %8s %8s  %s" class "ends < 1 ns" "< 50 ps" "worst ps" launch capture "worst path"]
 foreach class $classes {
   if {$worst($class) eq ""} {
     puts $out [format "%-16s %11d %9d %10s" $class 0 0 -]
     continue
   }
-  lassign $worst($class) slack start end
-  puts $out [format "%-16s %11d %9d %10.1f  %s -> %s" $class $count($class) $near($class) $slack $start $end]
+  lassign $worst($class) slack start end path
+  set launch [clock_arrival [get_property $path startpoint]]
+  set capture [clock_arrival [get_property $path endpoint]]
+  puts $out [format "%-16s %11d %9d %10.1f %8s %8s  %s -> %s" $class $count($class) $near($class) $slack $launch $capture \
+    $start $end]
 }
 close $out
 puts "path classes: [llength $paths] endpoints at stage $stage"

@@ -6,7 +6,9 @@ spare_cNN_tielo. A spare is free when each of its inputs is on a tie net of its 
 on any net) and its output drives nothing. A cluster is usable when it has a free flop and a free gate of each
 kind that flow/settings.tcl lists. The distance is Manhattan, from a register's centre to a cluster's centre
 (the centre of its cells' bounding box). It fails when the layout holds no spares, a spare is not of its
-listed master or not fixed, or a register lies farther than spare_reach from every usable cluster.
+listed master or not fixed, a register lies farther than spare_reach from every usable cluster, a cluster stands
+in a keep-out box measured from the context table (spare_keepouts_context), or, where the settings give
+spare_share, the spares' share of the placed cells lies outside it.
 """
 
 import argparse
@@ -20,6 +22,7 @@ from check_floorplan import CheckError, box_of, read_def, read_lefs  # noqa: E40
 SPARE = re.compile(r"^(spare_c\d+)_([a-z0-9]+?)(?:_(\d+))?$")
 REGISTER = re.compile(r"^(SDFH|SDFL|DFF|ASYNC_DFF|DHLx|DLLx)")
 OUTPUTS = ("Y", "QN", "Q", "H", "L", "CON", "SN")
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
 def read_spare_settings(paths):
@@ -53,6 +56,11 @@ def read_spare_settings(paths):
         if not found:
             raise CheckError(f"{where}: no {key}")
         values[key] = found.group(1)
+    for key in ("spare_keepouts_context", "spare_share"):
+        found = last(rf"^set {key} \{{([^{{}}]*)\}}")
+        values[key] = [float(value) for value in found.group(1).split()] if found else []
+    if len(values["spare_keepouts_context"]) % 4 or len(values["spare_share"]) not in (0, 2):
+        raise CheckError(f"{where}: spare_keepouts_context needs four numbers a box, spare_share two")
     return kinds, values
 
 
@@ -169,10 +177,39 @@ def main():
         if best[0] > worst[0]:
             worst = (best[0], name, best[1])
 
+    keepouts = []
+    if values["spare_keepouts_context"]:
+        tables = [component for component in components.values()
+                  if component["master"] == "fakeram7_64x256" and component["at"] is not None]
+        if len(tables) != 1:
+            faults.append(f"keep-outs follow the context table, and the layout holds {len(tables)} placed")
+        else:
+            x0, y0, x1, y1 = box_of(tables[0], masters, dbu)
+            edge = x1 if tables[0]["orient"] in ("FN", "S") else x0
+            numbers = values["spare_keepouts_context"]
+            for index in range(0, len(numbers), 4):
+                keepouts.append((edge + numbers[index], y0 + numbers[index + 1],
+                                 edge + numbers[index + 2], y1 + numbers[index + 3]))
+    for cluster, cells in sorted(clusters.items()):
+        for box in keepouts:
+            if any(cell["box"][0] < box[2] and box[0] < cell["box"][2] and cell["box"][1] < box[3] and
+                   box[1] < cell["box"][3] for cell in cells):
+                faults.append(f"{cluster} stands in the keep-out ({box[0]:.2f}, {box[1]:.2f}) to "
+                              f"({box[2]:.2f}, {box[3]:.2f}) beside the context table")
+
     total = sum(entry[0] for entry in counts.values())
+    placed = sum(1 for component in components.values()
+                 if component["at"] is not None and component["master"] in masters
+                 and masters[component["master"]]["class"] == "CORE" and not PHYSICAL.match(component["master"]))
+    share = 100.0 * total / placed if placed else 0.0
+    if values["spare_share"]:
+        low, high = values["spare_share"]
+        if not low <= share <= high:
+            faults.append(f"spares are {share:.2f}% of {placed} placed cells, outside {low:g} to {high:g}%")
     lines.append(f"layout: {args.def_path}")
     lines.append(f"spare cells: {total} in {len(clusters)} clusters, {sum(entry[1] for entry in counts.values())} free; "
                  f"{len(usable)} clusters usable (a free flop and a free gate of each kind)")
+    lines.append(f"placed cells: {placed}, of which spares {share:.2f}%")
     lines.append("")
     lines.append(f"{'kind':<8} {'master':<24} {'cells':>6} {'free':>6}")
     for kind, (count, free) in counts.items():

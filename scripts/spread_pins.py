@@ -6,7 +6,8 @@ evenly over the stretch of edge that the floorplan rule gives for the configurat
 * in on the upper half and up on the lower half of the west edge, between the count row and the child row,
   each bounded by the macro halos;
 * the four lanes on the east edge, lane 0 at the top, in four equal parts from the bottom of the parent table
-  to the top of the context table;
+  to the top of the context table, or, with the parent table beside the context table, over lane_stretch_min
+  down from that top;
 * the four ack ports on the south edge, port 0 at the west end, in four equal parts of the count row's width;
 * clock, reset, test and scan pins on the north edge, over the middle channel of the child row.
 
@@ -68,15 +69,22 @@ def stretches(settings, masters, count_master):
     child_gap = (x1 - x0 - 8 * child_width) / 5.0
     context_x = x1 - settings["east_strip"] - context_width
     context_y = child_bottom - settings["context_table_gap"] - context_height
-    parent_y = context_y - settings["parent_table_gap"] - parent_height
+    side = settings.get("parent_table_side", "below")
+    if side == "below":
+        parent_y = context_y - settings["parent_table_gap"] - parent_height
+    elif side == "west":
+        parent_y = context_y + context_height - parent_height
+    else:
+        raise CheckError(f"parent_table_side is {side}, not below or west")
     count_top = y0 + settings["count_lift"] + count_height
-    count_right = x1 if count_top + 2 * halo <= parent_y else context_x - settings["count_channel_min"]
+    count_right = x1 if count_top + 2 * halo <= min(parent_y, context_y) else context_x - settings["count_channel_min"]
     band_bottom = count_top + halo
     band_top = child_bottom - halo
     band_middle = (band_bottom + band_top) / 2.0
     result = {"in": ("west", band_middle, band_top), "up": ("west", band_bottom, band_middle)}
     lane_top = context_y + context_height
-    lane_step = (lane_top - parent_y) / 4.0
+    lane_bottom = parent_y if side == "below" else lane_top - settings["lane_stretch_min"]
+    lane_step = (lane_top - lane_bottom) / 4.0
     for lane in range(4):
         top = lane_top - lane * lane_step
         result[f"lane{lane}"] = ("east", top - lane_step, top)
