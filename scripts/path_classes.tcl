@@ -47,12 +47,31 @@ foreach path $paths {
   if {$worst($class) eq "" || $slack < [lindex $worst($class) 0]} { set worst($class) [list $slack $start $end $path] }
 }
 
-# clock arrival at the launching and the capturing cell's clock pin, in ps; - for a port
-proc clock_arrival {pin} {
-  if {[get_property $pin is_port]} { return - }
-  set clock_pin [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
-  if {$clock_pin eq ""} { return - }
-  return [format %.1f [get_property $clock_pin arrival_max]]
+# Clock arrival at the launching and the capturing clock pin, in ps from the clock edge, as the path's full
+# report gives them; - for a port. The launching clock pin is the pin just ahead of the startpoint, the
+# capturing one the last pin of the required time's clock path.
+proc clock_arrivals {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  with_output_to_variable text {
+    report_checks -to [get_property $path endpoint] -path_delay max -format full_clock_expanded -digits 1
+  }
+  set launch -
+  set capture -
+  set edge {}
+  set previous {}
+  set arrived 0
+  foreach line [split $text "\n"] {
+    if {[string match "*data arrival time*" $line]} { set arrived 1 }
+    if {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock \S+ \(rise edge\)} $line - time]} { set edge $time }
+    if {![regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+[v^]\s+(\S+) \(} $line - time pin]} continue
+    if {!$arrived} {
+      if {$pin eq $start && $previous ne "" && [string first / $start] >= 0} { set launch [format %.1f $previous] }
+      set previous $time
+    } elseif {$edge ne "" && $edge > 0 && [string first / $pin] >= 0} {
+      set capture [format %.1f [expr {$time - $edge}]]
+    }
+  }
+  return [list $launch $capture]
 }
 
 set out [open $env(CLASS_OUT) w]
@@ -63,8 +82,7 @@ foreach class $classes {
     continue
   }
   lassign $worst($class) slack start end path
-  set launch [clock_arrival [get_property $path startpoint]]
-  set capture [clock_arrival [get_property $path endpoint]]
+  lassign [clock_arrivals $path] launch capture
   puts $out [format "%-16s %11d %9d %10.1f %8s %8s  %s -> %s" $class $count($class) $near($class) $slack $launch $capture \
     $start $end]
 }
