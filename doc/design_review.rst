@@ -3,7 +3,8 @@ Design review
 
 The architecture plan was reviewed against the requirements in three passes by reviewers who had no part in
 writing it, and a second set of cases (DR-14 to DR-17) was worked through the plan later. DR-18 and DR-19 came
-from the protocol models (:doc:`protocol_models`). Each row is a fault that was shown with a concrete case, and
+from the protocol models (:doc:`protocol_models`), and DR-20 to DR-24 from the review of the compact outline's
+plan. Each row is a fault that was shown with a concrete case, and
 the specification carries every fix. A bench run is named by its plusarg (``test=flush`` is the run started
 with ``+test=flush``). A planted fault is named by its patch in ``tests/faults/``, and sign-off checks that
 the run given beside it fails on the patched RTL.
@@ -112,6 +113,31 @@ the run given beside it fails on the patched RTL.
      - medium
      - None in the design: TIMEOUT 0 turns the timeout off by choice, and the specification states the engine's duty.
      - ``ack_messages`` model (shown with the timeout off); ``test=timeout``
+   * - DR-20
+     - At 64% (core 124.2 um tall) the released east column, parent table below the context table, needs 126.8 um; a context table in the north-east corner instead leaves the child row 115 um for 126.9 um of banks and 12 um channels.
+     - medium
+     - The parent table stands beside the context table on its west side, so the column is 118.8 um and both rows keep the full width, with channels of 18.88 um at 64% and 19.40 um at 62%.
+     - The floorplan stage on both outlines, with ``make floorplan-check OUTLINE=compact`` and its bad case ``tests/cases/floorplan_bad_compact`` (runs r22, r23)
+   * - DR-21
+     - With only the outline changed, the released scripts keep the parent table below the context table, the count row stops short of it and its channels shrink to about 8 um, which both the count-channel guard (6 um) and the floorplan check pass.
+     - high
+     - The compact outline's count channels are at least 14 um (two 6 um guides and two halos), so the floorplan stops on that arrangement (7.55 um at 62%), and the floorplan check fails it.
+     - The floorplan stage with the parent table below (run r22); ``make floorplan-check-bad OUTLINE=compact``, which reports 9.15 um below 14 um
+   * - DR-22
+     - At 64% the rows hold about 63% of their area in cells at placement, so a placement density of 0.65 leaves no headroom, and the released block already ends 1 track over at 56%.
+     - high
+     - The die ceiling is the 62% outline; 64% is taken only if its global route ends without overflow. Three attempts at 64% ended 9 to 17 tracks over, so the outline is 62%.
+     - Global routes of both outlines with the congestion map at the hot spots (run r22); the 62% layout's sign-off (run r23)
+   * - DR-23
+     - With the lane stretch fitted to the context table alone, the 520 lane pins go from 0.105 to 0.090 um pitch at the block's densest spot.
+     - medium
+     - The lane pins keep at least 54.8 um of the east edge (``lane_stretch_min``), down from the context table's top.
+     - ``flow/pin_order_compact.txt`` (54.72 um from the first lane pin to the last); the floorplan check's stretch rule and its bad case; global-route usage at the context table's pin edge (runs r22, r23)
+   * - DR-24
+     - The spare keep-outs are absolute coordinates: at the compact outline one box straddles the core edge and three clusters land 4 um in front of the context table's pin edge.
+     - medium
+     - Keep-outs follow the placed context table (``spare_keepouts_context``); the spare report fails a cluster inside one.
+     - ``make spare-report-placed OUTLINE=compact`` and ``make spare-report OUTLINE=compact``; ``make spare-report-bad`` with ``tests/cases/spare_report_keepout`` (run r23)
 
 Release reviews
 ---------------
@@ -153,3 +179,13 @@ that shows it closed; the runs are under ``runs/``.
      - low
      - The standard cells' leakage is given apart: 0.09 mW in the 1.0 GHz block, 0.10 mW in the grade and 0.12 mW in the derivative.
      - ``make hold-census CENSUS_POWER=...`` on each configuration's sign-off ``power/instances.tsv`` (runs r14, r17, r20)
+   * - RR-6
+     - Two mutants survived in the derivative's draw: count bank 5's ``written`` bit 117 inverted, and context 48's ``armed_q[15]`` stuck at 1. The locked bench never acks a word after another context's issue write to the same bank, and never reloads a flushed window at the top slot.
+     - medium
+     - A project bench of the same top, ``tests/bench/armavir_rte_directed_tb.sv``, with two runs written from the specification (``test=shared_banks``, ``test=late_acks``), taken by sign-off as an extra bench of the derivative and of the compact outline. At a release only the locked bench counts, so the release figure stays 28 of 30.
+     - Sign-off's mutants check of the derivative with the extra bench: 30 of 30 and 20 of 20 caught, mutants 20 and 22 by the two runs (run r23)
+   * - RR-7
+     - With three configurations CI took 14.8 min alone on a clean clone, close to the 20 min aim, and a fourth configuration was due.
+     - medium
+     - CI runs each configuration's lock, constraints check and early sign-off, and the flow to placement; the compact outline adds its floorplan check with its bad case and the spare report.
+     - CI on a clean clone, alone on the machine (run r24)
