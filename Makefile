@@ -95,7 +95,8 @@ signoff-bench: $(SIGNOFF_DESIGN)
 	signoff run $(CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_BUILD)_bench
 
 # What CI runs on every landing: the 1.0 GHz block, then the grade's lock, constraints and flow to placement, then
-# the derivative's bench, constraints and flow to placement
+# the derivative's bench, constraints and flow to placement, then the compact outline's lock, constraints, flow to
+# placement and floorplan checks
 ci: signoff-sources model-test placed floorplan-check floorplan-check-bad spare-report-placed spare-report-bad equiv-placed \
   constraints-check constraints-check-bad signoff-early
 	$(MAKE) GRADE=1100mhz ci-grade

@@ -81,12 +81,14 @@ spare-report-placed: $(FLOW_BUILD)/placed/placed.odb
 	@$(call spare_report,$(FLOW_BUILD)/placed/placed.def) > $(CHECKS_BUILD)/spares/spare_report_placed.log; \
 	  status=$$?; tail -1 $(CHECKS_BUILD)/spares/spare_report_placed.log; exit $$status
 
-# The keep-out case holds a cluster in front of the context table's pin edge, checked with the compact outline's
-# keep-outs, which follow the table.
+# The bad cases are checked with fixed settings, whatever the configuration: the keep-out case, which holds a
+# cluster in front of the context table's pin edge, with the compact outline's keep-outs, which follow the table,
+# and the others with the shared settings.
 spare-report-bad:
 	@mkdir -p $(CHECKS_BUILD)/spares
 	@for case in spare_report_none spare_report_far; do \
-	  $(call spare_report,tests/cases/$$case/layout.def) > $(CHECKS_BUILD)/spares/$$case.log; \
+	  $(PYTHON) scripts/spare_report.py --def tests/cases/$$case/layout.def --lef $(SPARE_LEFS) --settings flow/settings.tcl \
+	    > $(CHECKS_BUILD)/spares/$$case.log; \
 	  $(call check_expect_failure,$(CHECKS_BUILD)/spares/$$case.log,spare report,tests/cases/$$case); \
 	done
 	@$(PYTHON) scripts/spare_report.py --def tests/cases/spare_report_keepout/layout.def --lef $(SPARE_LEFS) \
