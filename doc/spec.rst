@@ -443,9 +443,11 @@ release 1.1 (r13)                      1,425           5.23 ps          6.17 ps 
 release 1.2, 1.0 GHz (r16)             1,900           4.07 ps          5.32 ps      +1.3 ps
 1.1 GHz grade (r16, r17)               1,272           1.19 ps          4.01 ps      +4.1 ps
 derivative inflight16 (r20)            1,640           2.97 ps          8.79 ps      +3.9 ps
+compact outline (r23)                  1,559           5.16 ps          8.05 ps      +1.6 ps
 =====================================  ==============  ===============  ===========  ===================
 
-Every configuration uses 2.6 ps. The grade's own layout needs 1.2 ps and the derivative's 3.0 ps. The 1.0 GHz layout would take 4.1 ps,
+Every configuration uses 2.6 ps. The grade's own layout needs 1.2 ps, the derivative's 3.0 ps and the compact
+outline's 5.2 ps. The 1.0 GHz layout would take 4.1 ps,
 but a higher margin buys little there: a trial with 5.3 ps on release 1.1 (run r12) put in 860 hold cells
 in place of 607 for 14 ps less setup slack, and one with 3.9 ps on the grade (run r16) put in 1,231 in
 place of 1,105 for 1.4 ps more hold slack at FF.
@@ -625,6 +627,84 @@ the flow's own timing of the final layout, behind the count-bank read-modify-wri
 at +30.6 ps. The flow and its margins are the 1.0 GHz block's, with the hold margin of 2.6 ps: on the
 derivative's layout the 99th percentile of the estimate against extraction is 2.97 ps (1,640 ends within
 15 ps, run r20), and the repair on extracted parasitics leaves sign-off's hold at FF at +3.9 ps.
+
+Compact outline
+---------------
+
+The compact outline ``armavir_rte_compact`` recovers die area, since die cost sets the NIC's area budget. It is
+the 1.0 GHz block as it stands, the same RTL at INFLIGHT = 8, macros, constraints, pin edges, pin layers, pin
+order and port budgets, in a smaller outline with a floorplan and layout of its own. Its sign-off level carries
+the same name (``make signoff OUTLINE=compact``), and its settings are ``flow/settings.tcl`` with the overlay
+``flow/settings_compact.tcl``.
+
+Outline. The floorplan rule at 1.3 to 1 on the frozen synthesis (7,423 um2 of cells, 5,389 um2 of macros)
+gives two candidates. The aim was 64%, kept only if its global route ended without overflow. Three attempts at
+64% ended 9 to 17 tracks over (run r22), so the outline is 62%:
+
+=====================  ===========  ============  ===========  ===================
+Outline                Width (um)   Height (um)   Area (um2)   Starting use
+=====================  ===========  ============  ===========  ===================
+64% core (not taken)   161.298      124.200       20,033       64.0%
+64% die (not taken)    165.618      128.520       21,285
+Core                   163.890      126.090       20,665       62.0%
+Die                    168.210      130.410       21,936       saves 2,266 um2
+=====================  ===========  ============  ===========  ===================
+
+The die is 21,936 um2 against the 1.0 GHz block's 24,202 um2, 9.4% less, and within the 21,950 um2 that its
+limits allow.
+
+Floorplan. At 126.09 um the released east column, parent table below the context table, does not fit, so the
+parent table stands beside the context table on its west side (:doc:`floorplan`, section Macros). Both macro
+rows keep the full width, with channels of 19.40 um, and the count row runs under the context table, 10 um
+above the south edge. The count channels must be at least 14 um (two 6 um guides and two halos), so the
+floorplan stops rather than pack the row if the arrangement ever changes back. The lane pins keep 54.8 um of
+the east edge, the 1.0 GHz block's stretch, down from the context table's top. The grid keeps its pitches,
+and its macro grids follow the macros, so every macro keeps its straps: the parent table its M6 straps at 2.16
+um and M5 at 1.08 um, every bank its M7 straps at 4.32 um. The spare grid is 9 by 7 (pitch 19 um), where the
+1.0 GHz pitch gave 47 clusters and 1.07% of the placed cells, and the keep-out band along the context table's
+pin edge follows the placed table (``spare_keepouts_context``: 1 um inside its pin edge to 4 um outside, 1 um
+beyond its bottom and top).
+
+Flow. Every fix of the later configurations is on: the macro clock gates' drivers may take two larger sizes,
+a clock gate at its largest size whose loads see more than 50 ps is split, and the ECO reads the port delays
+after its extraction. The split hands the farther loads to a copy of the gate on the gate's own clock and
+enable nets, rather than to a buffer behind it, so both groups stand where the tree builder balanced them. On
+the derivative's layout the buffer clocks ack port 1's ``entry0`` registers 49 ps after the gate's output, and
+a copy of the gate 2 ps after it (run r23).
+No gate needed a split in the compact layout. The placer raises any density aim below 0.73 to that value
+(the rows outside the thinned channels and the guides are that full), and neither a lower routability aim nor
+thinner channels helped the global route (run r22).
+
+Constraints. ``constraints/armavir_rte_compact_func.sdc`` and ``_shift.sdc`` are the 1.0 GHz block's.
+
+Results, from the whole sign-off of run r23:
+
+=====================================  ======================  ======================  =========================
+Figure                                 1.0 GHz block (r14)     compact (r23)           compact target
+=====================================  ======================  ======================  =========================
+setup slack, func, SS                  +34.9 ps                +30.0 ps                at least 0
+highest clock at SS                    1.036 GHz               1.031 GHz               reported
+hold slack, func, SS / FF              +17.3 / +1.3 ps         +14.6 / +1.6 ps         at least 0
+shift, setup / hold                    +3,597 / +1.3 ps        +3,552 / +1.6 ps        at least 0
+port registers from the mean, SS       26.6 ps                 36.9 ps                 at most 50 ps
+clock-pin slew, TT                     36.0 ps                 35.2 ps                 at most 60 ps
+worst clock-tree pin, SS               56.9 ps                 61.4 ps                 at most 65 ps
+standard-cell power, TT                12.95 mW                13.16 mW                at most 13.2 mW
+of which clock tree / leakage          3.78 / 0.09 mW          3.97 / 0.09 mW          reported
+static drop, VDD / VSS                 0.97% / 0.92%           0.92% / 0.93%           at most 2%
+SLVT share                             1.4%                    1.3%                    at most 28%
+hold-repair cells                      686                     532                     at most 1,000
+spare cells, share of placed cells     676, 1.2%               676, 1.15%              1.0 to 1.5%
+largest register-to-cluster distance   21.0 um                 21.3 um                 at most 25 um
+utilization, start / final             56.0% / 63.6%           62.0% / 70.4%           reported
+global-route overflow, flow            1 track on 1 edge       3 tracks on 3 edges     none
+=====================================  ======================  ======================  =========================
+
+The highest clock is 1 / (1.000 - 0.0300) ns, set by count bank 7's read data into its read-modify-write
+registers. The denser rows cost the clock tree some margin: the flops' skew at SS is 72.2 ps against 42.9 ps,
+and the worst tree pin is 3.6 ps inside its limit. The global route ends three tracks over, each one track on
+M6 just inside count bank 2's pin edge, where the count banks' read and write data cross the macro towards
+the crossbar (run r22); detailed routing is clean, and the item stands in ``signoff/pending``.
 
 Memories
 --------

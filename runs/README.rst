@@ -43,9 +43,14 @@ r20    584e553     whole sign-off,         +39.0      0      +3.9       0       
 r21    584e553     release runs, three     +34.9,     0      +1.3,      1, 1, 0   0      9,044,      ``r21_release_1_4.rst``
                    configurations          +9.2,             +4.1,                        9,128,
                                            +39.0             +3.9                         11,003
+r22    20fc0fc     global route, compact   +7.1       0      +3.1       3         n/a    9,180       ``r22_compact_global_route.rst``
+                   outline at 64% and 62%
+r23    70f4ecd     whole sign-off,         +30.0      0      +1.6       3         0      9,055       ``r23_compact_signoff.rst``
+                   compact outline
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run of each configuration, which ``signoff run --record`` writes, are
 in ``signoff.csv``. The layout picture of the 1.0 GHz block's last whole run is ``layout.png``, and the
-derivative's is ``layout_inflight16.png``. The placement pictures by unit are ``placement.png`` (1.0 GHz),
-``placement_1100mhz.png`` (the grade) and ``placement_inflight16.png`` (the derivative).
+derivative's and the compact outline's are ``layout_inflight16.png`` and ``layout_compact.png``. The placement
+pictures by unit are ``placement.png`` (1.0 GHz), ``placement_1100mhz.png`` (the grade),
+``placement_inflight16.png`` (the derivative) and ``placement_compact.png`` (the compact outline).

@@ -1,5 +1,5 @@
 r22: the compact outline, 64% against 62% at global route
-========================================================
+==========================================================
 
 The compact outline ``armavir_rte_compact`` is the 1.0 GHz block's frozen synthesis (7,423 um2 of cells,
 5,389 um2 of macros) in a smaller die (``doc/spec.rst``, section Compact outline). Its limits cap the die at
