@@ -51,7 +51,7 @@ export FLOW_MACROS
 CLOCK_PERIOD_NS := $(shell awk '$$1 == "create_clock" { for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) / 1000 }' \
   constraints/$(CONFIG_NAME)_func.sdc)
 
-.PHONY: all ci ci-grade ci-derivative test signoff signoff-bench model clean
+.PHONY: all ci ci-block ci-grade ci-derivative ci-outline test signoff signoff-bench model clean
 all: final
 
 include tools/tools.mk
@@ -94,14 +94,22 @@ signoff-design: $(SIGNOFF_DESIGN)
 signoff-bench: $(SIGNOFF_DESIGN)
 	signoff run $(CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_BUILD)_bench
 
-# What CI runs on every landing: the 1.0 GHz block, then the grade's lock, constraints and flow to placement, then
-# the derivative's bench, constraints and flow to placement, then the compact outline's lock, constraints, flow to
-# placement and floorplan checks
-ci: signoff-sources model-test placed floorplan-check floorplan-check-bad spare-report-placed spare-report-bad equiv-placed \
-  constraints-check constraints-check-bad signoff-early
-	$(MAKE) GRADE=1100mhz ci-grade
-	$(MAKE) DERIVATIVE=inflight16 ci-derivative
-	$(MAKE) OUTLINE=compact ci-outline
+# What CI runs on every landing: the 1.0 GHz block's sources, flow to placement and checks; the grade's lock,
+# constraints and flow to placement; the derivative's bench, constraints and flow to placement; the compact
+# outline's lock, constraints, flow to placement and floorplan checks. The four build folders are apart, so the
+# four runs go side by side, each into its own log under build/ci/, printed when all have ended.
+CI_RUNS = ci-block GRADE=1100mhz:ci-grade DERIVATIVE=inflight16:ci-derivative OUTLINE=compact:ci-outline
+ci:
+	@mkdir -p build/ci; pids=""; \
+	for run in $(CI_RUNS); do \
+	  $(MAKE) $$(echo $$run | tr ':' ' ') > build/ci/$${run##*:}.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for run in $(CI_RUNS); do echo "== $${run##*:}"; cat build/ci/$${run##*:}.log; done; \
+	[ $$failed -eq 0 ] || { echo "ci: a run failed"; exit 1; }
+
+ci-block: signoff-sources model-test placed floorplan-check floorplan-check-bad spare-report-placed spare-report-bad \
+  equiv-placed constraints-check constraints-check-bad signoff-early
 
 ci-grade: signoff-design placed constraints-check floorplan-check spare-report-placed equiv-placed signoff-early
 
