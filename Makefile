@@ -96,8 +96,8 @@ signoff-bench: $(SIGNOFF_DESIGN)
 
 # What CI runs on every landing: the 1.0 GHz block's sources, flow to placement and checks; the grade's lock,
 # constraints and flow to placement; the derivative's bench, constraints and flow to placement; the compact
-# outline's lock, constraints, flow to placement and floorplan checks. The four build folders are apart, so the
-# four runs go side by side, each into its own log under build/ci/, printed when all have ended.
+# outline's lock, constraints, flow to placement, floorplan checks and equivalence. The four build folders are
+# apart, so the four runs go side by side, each into its own log under build/ci/, printed when all have ended.
 CI_RUNS = ci-block GRADE=1100mhz:ci-grade DERIVATIVE=inflight16:ci-derivative OUTLINE=compact:ci-outline
 ci:
 	@mkdir -p build/ci; pids=""; \
@@ -116,7 +116,8 @@ ci-grade: signoff-design placed constraints-check floorplan-check spare-report-p
 ci-derivative: signoff-bench placed constraints-check floorplan-check floorplan-check-bad spare-report-placed equiv-placed \
   signoff-early
 
-ci-outline: signoff-design placed constraints-check floorplan-check floorplan-check-bad spare-report-placed signoff-early
+ci-outline: signoff-design placed constraints-check floorplan-check floorplan-check-bad spare-report-placed equiv-placed \
+  signoff-early
 
 test: ci
 

@@ -187,5 +187,5 @@ that shows it closed; the runs are under ``runs/``.
    * - RR-7
      - With three configurations CI took 14.8 min alone on a clean clone, close to the 20 min aim, and a fourth configuration was due.
      - medium
-     - CI runs each configuration's lock, constraints check and early sign-off, and the flow to placement; the compact outline adds its floorplan check with its bad case and the spare report.
+     - CI runs each configuration's lock, constraints check and early sign-off, and the flow to placement; the compact outline adds its floorplan check with its bad case, the spare report and equivalence. The four configurations run side by side, each in its own build folder and log; in turn they took 19.5 min.
      - CI on a clean clone, alone on the machine (run r24)
