@@ -47,6 +47,10 @@ r22    20fc0fc     global route, compact   +7.1       0      +3.1       3       
                    outline at 64% and 62%
 r23    70f4ecd     whole sign-off,         +30.0      0      +1.6       3         0      9,055       ``r23_compact_signoff.rst``
                    compact outline
+r24    c33e2f8     release runs, four      +34.9,     0      +1.3,      1, 1, 0,  0      9,044,      ``r24_release_1_5.rst``
+                   configurations          +9.2,             +4.1,      3                9,128,
+                                           +39.0,            +3.9,                       11,003,
+                                           +30.0             +1.6                        9,055
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run of each configuration, which ``signoff run --record`` writes, are
