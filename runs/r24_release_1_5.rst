@@ -19,8 +19,8 @@ Every own check passed in each run: the floorplan and pin order, the constraints
 through every chain, four-state reset on the RTL and the routed netlist, Vt share, clock skew and the tree's
 transition in both modes at three corners, the spare report with its three bad cases, and the latency run on
 the routed netlist at the configuration's clock. Sign-off compared the record in each run, and no figure moved
-from the rows of ``runs/signoff.csv`` (20 of 20 in each), so none was recorded again. The released configurations' figures are those of run r21, and
-the compact outline's those of run r23::
+from the rows of ``runs/signoff.csv`` (20 of 20 in each), so none was recorded again. The released
+configurations' figures are those of run r21, and the compact outline's those of run r23::
 
     figures: ... die_area_um2=21936 core_area_um2=20665 cell_area_um2=9054.6 wire_length_um=5.2847e+05
       power_mw=109.53 period_ns=1 setup_slack_ns=0.030036 hold_slack_ns=0.001619 ...
