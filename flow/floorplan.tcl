@@ -159,10 +159,11 @@ foreach inst [$block getInsts] {
 # Each count bank's read-modify-write registers are guided to a strip in front of its pins.
 set depth [expr {min($count_guide_depth, $count_gap / 2.0 - $macro_halo)}]
 foreach {bank side edge} [expr {$count_guide_type eq "none" ? {} : $count_edges}] {
+  set guide_top [expr {$count_top + $count_guide_rise}]
   if {$side eq "west"} {
-    set box [list [expr {$edge - $macro_halo - $depth}] $count_bottom [expr {$edge - $macro_halo}] $count_top]
+    set box [list [expr {$edge - $macro_halo - $depth}] $count_bottom [expr {$edge - $macro_halo}] $guide_top]
   } else {
-    set box [list [expr {$edge + $macro_halo}] $count_bottom [expr {$edge + $macro_halo + $depth}] $count_top]
+    set box [list [expr {$edge + $macro_halo}] $count_bottom [expr {$edge + $macro_halo + $depth}] $guide_top]
   }
   set name "guide_[regsub -all {[^A-Za-z0-9]+} $bank _]"
   set region [odb::dbRegion_create $block $name]

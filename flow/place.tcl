@@ -42,10 +42,13 @@ set table_boxes [macro_boxes $table_scope]
 set table_right [tcl::mathfunc::max {*}[lmap box $table_boxes { lindex $box 2 }]]
 set table_bottom [tcl::mathfunc::min {*}[lmap box $table_boxes { lindex $box 1 }]]
 set table_top [tcl::mathfunc::max {*}[lmap box $table_boxes { lindex $box 3 }]]
-lappend thinned [list $table_right $table_bottom $core_right $table_top]
 set blockages [lmap region $thinned { create_blockage -region $region -max_density $channel_density }]
-
 puts "channels thinned to $channel_density%: [join [lmap region $thinned { format {(%.1f %.1f %.1f %.1f)} {*}$region }]]"
+
+set strip [list $table_right $table_bottom $core_right $table_top]
+set strip_density [expr {$east_strip_density eq "" ? $channel_density : $east_strip_density}]
+lappend blockages [create_blockage -region $strip -max_density $strip_density]
+puts [format "east strip thinned to %s%%: (%.1f %.1f %.1f %.1f)" $strip_density {*}$strip]
 
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target -density $place_density
 foreach blockage $blockages { odb::dbBlockage_destroy $blockage }

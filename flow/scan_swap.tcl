@@ -12,6 +12,7 @@ if {$scan_enable eq "NULL"} {
 }
 
 set swapped 0
+set regrouped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -32,8 +33,13 @@ foreach inst [$block getInsts] {
   set inst_name [$inst getName]
   set nets {}
   foreach pin {D CLK QN} { lappend nets $pin [[$inst findITerm $pin] getNet] }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $twin $inst_name]
+  if {$scan_swap_keep_groups && $group ne "NULL"} {
+    $group addInst $scan_flop
+    incr regrouped
+  }
   foreach {pin net} $nets {
     if {$net eq "NULL" && $pin eq "QN"} {
       set net [odb::dbNet_create $block "${inst_name}_qn"]
@@ -47,7 +53,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan flops: $swapped swapped, [llength $kept] kept"
+puts "scan flops: $swapped swapped, [llength $kept] kept, $regrouped put back into their floorplan group"
 foreach line $kept { puts "  kept $line" }
 if {[llength $kept] != $reset_sync_flops} {
   error "expected exactly $reset_sync_flops flops outside the chains (the reset synchronizer), found [llength $kept]"

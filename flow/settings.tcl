@@ -25,11 +25,17 @@ set parent_table_side below
 set count_lift 10.0
 set count_channel_min 6.0
 set count_guide_depth 6.0
+# height that the guides reach above the count banks' top edge
+set count_guide_rise 0.0
 # region type of the guides (SUGGESTED, FENCE or none)
 set count_guide_type SUGGESTED
 # levels between a count bank's macro and its bank module, and that module's read-modify-write registers
 set count_guide_levels 3
 set count_guide_registers {a[0-9]_*}
+# The scan swap makes each flop anew. Before release 1.6 the new flop joined no group, so the guides above held
+# none of their registers and only kept other cells out; the released layouts of the 1.0 GHz block, the grade and
+# the derivative were made so and keep it. With 1 the new flop joins its old flop's group.
+set scan_swap_keep_groups 0
 # macros whose pin edge gets an M5 keep-out this many um to either side, so that the router reaches their pins
 # along M4 and drops no via onto them; none in the 1.0 GHz block
 set pin_edge_keepout_masters {}
@@ -138,6 +144,8 @@ set spare_keepouts_context {}
 set place_density 0.70
 # cell density in the channels in front of macro pin edges, in percent, during global placement
 set channel_density 55
+# the same for the east strip beside the tables; empty takes channel_density
+set east_strip_density {}
 # demand over capacity that routability-driven placement aims at
 set routability_target 0.9
 set signal_layers M2-M7
