@@ -95,10 +95,35 @@ spare-report-bad:
 	  --settings flow/settings.tcl flow/settings_compact.tcl > $(CHECKS_BUILD)/spares/spare_report_keepout.log; \
 	  $(call check_expect_failure,$(CHECKS_BUILD)/spares/spare_report_keepout.log,spare report,tests/cases/spare_report_keepout)
 
+# Count banks' read-modify-write registers within 12 um of their bank's pin edge (doc/spec.rst, Compact outline).
+# Only the compact outline holds them there: the released layouts of the other configurations were made while
+# the scan swap dropped the registers from their guides (flow/settings.tcl, scan_swap_keep_groups).
+rmw_distance = $(PYTHON) scripts/rmw_distance.py --def $(1) --lef $(CHECK_LEFS) --settings $(FLOW_SETTINGS)
+RMW_BAD = tests/cases/rmw_distance_r23
+.PHONY: rmw-distance rmw-distance-placed rmw-distance-bad
+rmw-distance: $(FLOW_BUILD)/final/final.def
+	@mkdir -p $(CHECKS_BUILD)/rmw
+	@$(call rmw_distance,$<) --report $(CHECKS_BUILD)/rmw/rmw_distance.rpt > $(CHECKS_BUILD)/rmw/rmw_distance.log; \
+	  status=$$?; grep -v '^beyond:' $(CHECKS_BUILD)/rmw/rmw_distance.log | tail -12; exit $$status
+
+rmw-distance-placed: $(FLOW_BUILD)/placed/placed.odb
+	@mkdir -p $(CHECKS_BUILD)/rmw
+	@$(call rmw_distance,$(FLOW_BUILD)/placed/placed.def) > $(CHECKS_BUILD)/rmw/rmw_distance_placed.log; \
+	  status=$$?; tail -2 $(CHECKS_BUILD)/rmw/rmw_distance_placed.log; exit $$status
+
+# the released compact layout of run r23, whose registers stood up to 123 um off their banks
+rmw-distance-bad:
+	@mkdir -p $(CHECKS_BUILD)/rmw
+	@$(PYTHON) scripts/rmw_distance.py --def $(RMW_BAD)/layout.def --lef $(CHECK_LEFS) \
+	  --settings flow/settings.tcl flow/settings_compact.tcl > $(CHECKS_BUILD)/rmw/rmw_distance_bad.log; \
+	  $(call check_expect_failure,$(CHECKS_BUILD)/rmw/rmw_distance_bad.log,read-modify-write distance,$(RMW_BAD))
+
+RMW_CHECKS = $(if $(OUTLINE),rmw-distance rmw-distance-bad)
+
 # all of the project's own checks and their bad cases
 .PHONY: own-checks
 own-checks: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad clock-skew clock-skew-bad \
-  spare-report spare-report-bad
+  spare-report spare-report-bad $(RMW_CHECKS)
 
 # Tables of the floorplan record, from the final layout; not a check, so not part of own-checks
 FLOORPLAN_RUN ?= r10

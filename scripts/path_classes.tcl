@@ -86,5 +86,28 @@ foreach class $classes {
   puts $out [format "%-16s %11d %9d %10.1f %8s %8s  %s -> %s" $class $count($class) $near($class) $slack $launch $capture \
     $start $end]
 }
+
+# the count banks' results into the retire bitmap, with the cells on the worst of those paths
+set bank_results {}
+set retire_ends {}
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  if {[regexp {^u_completion\.g_bank\[\d+\]\.u_bank\.a4_} $name]} { lappend bank_results $cell }
+  if {[regexp {^u_completion\.u_retire\.} $name]} { lappend retire_ends $cell }
+}
+if {![llength $bank_results] || ![llength $retire_ends]} { error "no count-bank result or retire register found" }
+set result_path [find_timing_paths -from $bank_results -to $retire_ends -path_delay max -group_path_count 1]
+if {![llength $result_path]} { error "no path from a count-bank result to the retire bitmap" }
+set result_path [lindex $result_path 0]
+set cells {}
+foreach point [get_property $result_path points] {
+  set pin [get_property $point pin]
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {$cell ni $cells} { lappend cells $cell }
+}
+lassign [clock_arrivals $result_path] launch capture
+puts $out [format "%-16s %11s %9s %10.1f %8s %8s  %s -> %s (%d cells)" bank_to_retire - - \
+  [get_property $result_path slack] $launch $capture [get_full_name [get_property $result_path startpoint]] \
+  [get_full_name [get_property $result_path endpoint]] [llength $cells]]
 close $out
 puts "path classes: [llength $paths] endpoints at stage $stage"
