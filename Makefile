@@ -117,7 +117,7 @@ ci-derivative: signoff-bench placed constraints-check floorplan-check floorplan-
   signoff-early
 
 ci-outline: signoff-design placed constraints-check floorplan-check floorplan-check-bad spare-report-placed equiv-placed \
-  rmw-distance-placed rmw-distance-bad signoff-early
+  rmw-distance-placed rmw-distance-bad congestion-picture-bad signoff-early
 
 test: ci
 
