@@ -54,7 +54,9 @@ proc far_group {gate loads} {
 
 # The far group moves to a copy of the gate beside it, on the gate's own clock and enable nets. Both groups then
 # stand one gate below the tree's leaf, as the tree builder balanced them, where a buffer would add its delay to
-# the far group alone.
+# the far group alone. Each gate then drives part of the loads and switches sooner, so both groups are clocked
+# earlier than the tree builder balanced them: in the compact outline the near group of u_ingress.u_i1_gate by
+# 15 ps, which made it the layout's earliest flops.
 proc clone_gate {gate far} {
   set block [ord::get_db_block]
   set name "[$gate getName]_split"

@@ -48,13 +48,33 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] scan_order.tcl]
 scan_order_chains $scan_chains $reports/scan_chains.txt
 
+# Flops' skew after each step that changes the tree, on the parasitics that the steps themselves see, so that a
+# step which widens the tree shows in the stage's report.
+proc flop_skew {step file} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![$master isSequential] || [$master isBlock]} continue
+    if {[string match ICG* [$master getName]]} continue
+    lappend arrivals [clock_arrival [get_pins [$inst getName]/CLK]]
+  }
+  set arrivals [lsort -real $arrivals]
+  puts $file [format "%-28s %6d flops  insertion %6.1f to %6.1f ps  skew %5.1f ps" $step [llength $arrivals] \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+set skew_steps [open $reports/skew_steps.txt w]
+
 # macro clocks ahead of the registers'
 source [file join [file dirname [info script]] macro_clocks.tcl]
-advance_macro_clocks $macro_clock_levels $macro_clock_slew $reports/macro_clocks.txt $macro_clock_upsize
+flop_skew "clock tree" $skew_steps
+advance_macro_clocks $macro_clock_levels $macro_clock_slew $reports/macro_clocks.txt $macro_clock_upsize $macro_clock_skew
+flop_skew "macro clocks moved" $skew_steps
 
 # gates that can grow no more split their far loads off
 source [file join [file dirname [info script]] clock_gates.tcl]
 split_gate_nets $clock_gate_split_slew $clock_gate_split_buffer $reports/gate_splits.txt
+flop_skew "clock gates split" $skew_steps
 
 # The port budgets count from the mean arrival at the registers, which exists only now.
 set clock_tree_built 1
@@ -68,6 +88,8 @@ repair_macro_hold $hold_margin $hold_cells $reports/macro_hold.txt
 if {$cts_hold_repair} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement -verbose
+flop_skew "repaired" $skew_steps
+close $skew_steps
 
 global_connect
 check_supplies

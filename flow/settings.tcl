@@ -185,6 +185,9 @@ set macro_clock_slew 50
 # larger sizes that the driver of a moved gate's new net may take to keep that slew; 0 in the 1.0 GHz layout,
 # which stays as released (release 1.2), though its count-bank write gates then stay put (run r16)
 set macro_clock_upsize 0
+# skew of the registers (ps, latest arrival on the placement's estimate) that the moves may widen the tree to;
+# empty for no bound, as in the released layouts
+set macro_clock_skew {}
 # A clock gate at its largest size whose loads see more than this slew (ps) on the placement's estimate gets a
 # clock buffer beside it for the group of loads farther away; 0 is off, as in the 1.0 GHz layout
 set clock_gate_split_slew 0
