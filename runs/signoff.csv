@@ -40,19 +40,19 @@ armavir_rte_compact,bench_ack_to_count_max_cycles,5
 armavir_rte_compact,bench_last_ack_to_up_max_cycles,9
 armavir_rte_compact,bench_seg_per_kcycle_4child,1000
 armavir_rte_compact,bench_seg_per_kcycle_8child,500
-armavir_rte_compact,cell_area_um2,9054.59
+armavir_rte_compact,cell_area_um2,9000.88
 armavir_rte_compact,core_area_um2,20664.9
 armavir_rte_compact,die_area_um2,21936.3
 armavir_rte_compact,excepted_endpoints,118
 armavir_rte_compact,exceptions,11
-armavir_rte_compact,hold_slack_ns,0.001619
+armavir_rte_compact,hold_slack_ns,0.002491
 armavir_rte_compact,max_delays_ns,8
 armavir_rte_compact,period_ns,1
-armavir_rte_compact,power_mw,109.531
-armavir_rte_compact,setup_slack_ns,0.030036
+armavir_rte_compact,power_mw,109.163
+armavir_rte_compact,setup_slack_ns,0.038628
 armavir_rte_compact,synth_cells,50185
-armavir_rte_compact,timed_endpoints,66647
-armavir_rte_compact,wire_length_um,528475
+armavir_rte_compact,timed_endpoints,66644
+armavir_rte_compact,wire_length_um,532267
 armavir_rte_inflight16,bench_ack_per_kcycle,4000
 armavir_rte_inflight16,bench_ack_to_count_max_cycles,5
 armavir_rte_inflight16,bench_last_ack_to_up_max_cycles,9
