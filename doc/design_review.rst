@@ -189,3 +189,23 @@ that shows it closed; the runs are under ``runs/``.
      - medium
      - CI runs each configuration's lock, constraints check and early sign-off, and the flow to placement; the compact outline adds its floorplan check with its bad case, the spare report and equivalence. The four configurations run side by side, each in its own build folder and log; in turn they took 19.5 min.
      - CI on a clean clone, alone on the machine (run r24)
+   * - RR-8
+     - The compact outline's count-bank guides did not bind. With regions of the kinds meant to bind their members, 119 of bank 0's 272 read-modify-write registers still stood more than 12 um off its pin edge.
+     - high
+     - The scan swap made every flop anew, and the new flop joined no group, so every guide was empty from the scan swap on. The swap now puts each new flop into its old flop's group (``scan_swap_keep_groups``, on in the compact outline; the frozen layouts of the other configurations keep their empty guides). Global placement then holds every member inside its guide, and no later stage moves one out.
+     - ``scripts/guide_members.py`` by stage on r23's layout and on the new one; ``make rmw-distance`` (0 of 2,176 registers beyond 12 um, worst 6.3 um) and its bad case, r23's layout (1,088 beyond, worst 123.1 um), run in CI (runs r25, r27)
+   * - RR-9
+     - The compact outline's flops were 72.2 ps apart at SS, against the tree builder's 45 ps bound and the 1.0 GHz block's 42.9 ps, and the record blamed the denser rows without a run.
+     - medium
+     - Saved after each step of the clock-tree stage, r23's tree was 25.7 ps apart after the tree builder (the block 25.0 ps). Moving the macro clock gates up the tree took it to 55.4 ps, by hanging gates on single-load balancing buffers and by upsizing upper drivers, and the gate split by a copy to 67.8 ps. The moves now stand only if the registers behind the cells they shift stay within 40 ps (``macro_clock_skew``), and the compact outline leaves the gate split off.
+     - The project's clock skew check on the new compact layout, 37.6 ps at SS (run r27), and the step-by-step rerun of r23's tree stage (run r27)
+   * - RR-10
+     - The layout pictures drew the M8 and M9 straps over everything, so channels and signal routing could not be read, and no picture showed where the global route was over.
+     - low
+     - ``make routing-picture`` draws the signal wires by layer without M8 and M9, with an optional box for a hot spot, and ``make congestion-picture`` draws the global route's edges over capacity over a heat map. Its bad case, an unreadable report line, runs in CI.
+     - ``runs/layout_compact_routing.png``, ``runs/congestion_r25_62.png`` and ``runs/congestion_r26_64_*.png`` (runs r25, r26, r27)
+   * - RR-11
+     - The README had grown to 32 kB of release history, which buried the block, its targets and its status.
+     - low
+     - Each release's section moved to :doc:`release_notes`. The README keeps the design, the targets table, the status with each configuration's layout commit, what is open, the release table and how to build.
+     - ``README.rst`` and ``doc/release_notes.rst``, both read by docutils without error, with every run and file that they name present

@@ -401,8 +401,8 @@ The compact outline ``armavir_rte_compact`` is the 1.0 GHz block in a smaller di
 outline). Its ports, packets, registers, clock, modes, port budgets, pin edges, layers and pin order are the
 1.0 GHz block's, and its cell in the views is ``armavir_rte`` too, so a chip holds one of the two. Its outline is
 smaller, so its pins stand at places of their own and it has its own abstract view,
-``views/armavir_rte_compact.lef``. Every figure below is from run r23 (``runs/r23_compact_signoff.rst``), beside
-run r14 of the 1.0 GHz block.
+``views/armavir_rte_compact.lef``. Every figure below is from run r27 (``runs/r27_compact_signoff.rst``), beside
+run r14 of the 1.0 GHz block. The pins stand where release 1.5 put them.
 
 ==================  ==========================  ==========================
 Outline             1.0 GHz block               compact
@@ -434,50 +434,50 @@ clock, test     north   78.156 to 98.640         74.652 to 93.520
 ==============  ======  =======================  =======================
 
 Every interface meets its budget. Worst slack of each interface's port paths in ps, setup at SS and hold at FF,
-from ``make port-slack OUTLINE=compact`` on the compact layout with sign-off's parasitics of run r23:
+from ``make port-slack OUTLINE=compact`` on the compact layout with sign-off's parasitics of run r27:
 
 =============  ========  ====================  =============================================
 Interface      Budget    Setup, SS / hold, FF  Worst setup path, compact
 =============  ========  ====================  =============================================
-west, in       400       +46.7 / +13.9         ``up_ready`` to a retire clock gate
-west, out      400       +119.5 / +55.1        reset synchronizer to ``in_ready``
-east, in       550       +92.8 / +16.1         ``lane2_ready`` to a lane buffer clock gate
-east, out      550       +100.7 / +49.6        reset synchronizer to ``lane0_valid``
-south, in      500       +127.8 / +3.5         ``ack3_valid`` to an ack port clock gate
-south, out     500       +93.0 / +66.1         reset synchronizer to ``ack3_ready``
+west, in       400       +76.7 / +2.5          ``up_ready`` to a retire clock gate
+west, out      400       +185.2 / +56.8        reset synchronizer to ``up_valid``
+east, in       550       +77.1 / +16.0         ``lane2_ready`` to a lane buffer clock gate
+east, out      550       +95.6 / +50.4         lane 3 data register to ``lane3_data[22]``
+south, in      500       +118.2 / +3.8         ``ack3_valid`` to an ack port clock gate
+south, out     500       +129.9 / +68.0        reset synchronizer to ``ack1_ready``
 =============  ========  ====================  =============================================
 
-Over the whole block, sign-off gives +30.0 ps of setup at SS and +1.6 ps of hold at FF, so its highest clock
-at SS is 1.031 GHz. Against the routed layout at SS (``make views-ports OUTLINE=compact``), its SS model agrees
-within 7.3 ps at each interface's worst setup and hold pin (``ack1_valid`` setup) and within 18.0 ps at every
-input pin (``in_valid`` hold); its clock-to-output arcs, with the constraints' derates put on them, lie within
-5.7 ps of the layout's at every output.
+Over the whole block, sign-off gives +38.6 ps of setup at SS and +2.5 ps of hold at FF, so its highest clock
+at SS is 1.040 GHz. Against the routed layout at SS (``make views-ports OUTLINE=compact``), its SS model agrees
+within 10.3 ps at each interface's worst setup and hold pin (``ack3_data[49]`` hold) and within 15.1 ps at
+every input pin (``in_valid`` hold); its clock-to-output arcs, with the constraints' derates put on them, lie
+within 5.5 ps of the layout's at every output.
 
 ==========================================  ===============  ===============  ===============
 Clock tree, func mode, ps                   SS, 1.0 / cmp.   TT, 1.0 / cmp.   FF, 1.0 / cmp.
 ==========================================  ===============  ===============  ===============
-insertion delay, mean of port registers     238.9 / 244.5    170.9 / 175.8    132.8 / 137.4
-skew between port registers                 41.7 / 52.4      29.6 / 36.0      23.8 / 26.3
-port register farthest from the flop mean   28.2 / 37.3      19.9 / 23.8      15.2 / 15.8
-skew over all flops (spares included)       42.9 / 72.2      30.9 / 50.1      24.8 / 37.1
-mean insertion delay, the 18 macros         219.5 / 185.7    157.7 / 134.7    123.0 / 106.3
-worst transition at a clock tree pin        56.9 / 61.4      44.1 / 48.0      39.9 / 44.3
+insertion delay, mean of port registers     238.9 / 244.5    170.9 / 176.7    132.8 / 138.9
+skew between port registers                 41.7 / 32.7      29.6 / 24.2      23.8 / 22.1
+port register farthest from the flop mean   28.2 / 17.6      19.9 / 12.8      15.2 / 12.6
+skew over all flops (spares included)       42.9 / 37.6      30.9 / 28.4      24.8 / 25.7
+mean insertion delay, the 18 macros         219.5 / 201.4    157.7 / 145.8    123.0 / 114.7
+worst transition at a clock tree pin        56.9 / 60.6      44.1 / 48.6      39.9 / 45.3
 ==========================================  ===============  ===============  ===============
 
 Source: the project's skew check on the compact layout (``make clock-skew OUTLINE=compact``), 12,494 flops of
-which 3,589 are on port paths. Sign-off puts the port registers within 36.9 ps of the mean clock arrival at SS
-and the slew at the clock pins at 35.2 ps at TT. The compact tree uses the macro clock advance with driver
-upsizing, so its macros are clocked 54.7 ps ahead of the flops' mean at SS, against 14.5 ps in the 1.0 GHz
-block.
+which 3,589 are on port paths. Sign-off puts the port registers within 16.9 ps of the mean clock arrival at SS
+and the slew at the clock pins at 36.8 ps at TT. The compact tree uses the macro clock advance with driver
+upsizing, bounded so that the flops stay within 40 ps of each other on the placement's estimate, so its macros
+are clocked 40.3 ps ahead of the flops' mean at SS, against 14.5 ps in the 1.0 GHz block.
 
 ==========================================  ==========================  ==========================
-Power and drop, TT                          1.0 GHz (r14)               compact (r23)
+Power and drop, TT                          1.0 GHz (r14)               compact (r27)
 ==========================================  ==========================  ==========================
-power on the workload (estimate)            109.3 mW                    109.5 mW
+power on the workload (estimate)            109.3 mW                    109.2 mW
 of which macros                             96.4 mW (52.0 allowance)    96.4 mW (52.0 allowance)
-standard cells                              12.95 mW                    13.16 mW
-of which clock tree / leakage               3.78 / 0.09 mW              3.97 / 0.09 mW
-static drop, VDD                            0.97% (6.81 mV)             0.92% (6.44 mV)
+standard cells                              12.95 mW                    12.80 mW
+of which clock tree / leakage               3.78 / 0.09 mW              3.64 / 0.11 mW
+static drop, VDD                            0.97% (6.81 mV)             0.92% (6.43 mV)
 static drop, VSS                            0.92% (6.44 mV)             0.93% (6.48 mV)
 ==========================================  ==========================  ==========================
 
@@ -485,7 +485,7 @@ The views come from ``make views OUTLINE=compact`` into ``build/armavir_rte_comp
 ``armavir_rte_compact*``, built as the 1.0 GHz block's are (section Hand-off views); the abstract view and the
 Liberty models are committed as ``views/armavir_rte_compact.lef`` and ``views/armavir_rte_compact_SS.lib``,
 ``_TT.lib`` and ``_FF.lib``. In scan test the compact outline is the 1.0 GHz block's: 16 chains of 777 or 778
-flops, shifted at 100 MHz with the same tester budgets (+3,552 ps of setup and +1.6 ps of hold in the shift
+flops, shifted at 100 MHz with the same tester budgets (+3,620 ps of setup and +2.5 ps of hold in the shift
 mode). Its 52 spare clusters carry 676 cells.
 
 Known limits

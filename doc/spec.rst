@@ -444,10 +444,11 @@ release 1.2, 1.0 GHz (r16)             1,900           4.07 ps          5.32 ps 
 1.1 GHz grade (r16, r17)               1,272           1.19 ps          4.01 ps      +4.1 ps
 derivative inflight16 (r20)            1,640           2.97 ps          8.79 ps      +3.9 ps
 compact outline (r23)                  1,559           5.16 ps          8.05 ps      +1.6 ps
+compact outline (r27)                  1,076           2.83 ps          8.13 ps      +2.5 ps
 =====================================  ==============  ===============  ===========  ===================
 
 Every configuration uses 2.6 ps. The grade's own layout needs 1.2 ps, the derivative's 3.0 ps and the compact
-outline's 5.2 ps. The 1.0 GHz layout would take 4.1 ps,
+outline's 2.9 ps (5.2 ps in r23). The 1.0 GHz layout would take 4.1 ps,
 but a higher margin buys little there: a trial with 5.3 ps on release 1.1 (run r12) put in 860 hold cells
 in place of 607 for 14 ps less setup slack, and one with 3.9 ps on the grade (run r16) put in 1,231 in
 place of 1,105 for 1.4 ps more hold slack at FF.
@@ -639,7 +640,8 @@ the same name (``make signoff OUTLINE=compact``), and its settings are ``flow/se
 
 Outline. The floorplan rule at 1.3 to 1 on the frozen synthesis (7,423 um2 of cells, 5,389 um2 of macros)
 gives two candidates. The aim was 64%, kept only if its global route ended without overflow. Three attempts at
-64% ended 9 to 17 tracks over (run r22), so the outline is 62%:
+64% ended 9 to 17 tracks over (run r22), and three more with the read-modify-write loop at its banks 21, 5 and
+6 tracks over (run r26), so the outline is 62%:
 
 =====================  ===========  ============  ===========  ===================
 Outline                Width (um)   Height (um)   Area (um2)   Starting use
@@ -651,7 +653,8 @@ Die                    168.210      130.410       21,936       saves 2,266 um2
 =====================  ===========  ============  ===========  ===================
 
 The die is 21,936 um2 against the 1.0 GHz block's 24,202 um2, 9.4% less, and within the 21,950 um2 that its
-limits allow.
+limits allow. At 64% the last track moves between the middle band, the context table's edges (only M6 crosses
+a table) and the ack strip under the count row as each is relieved.
 
 Floorplan. At 126.09 um the released east column, parent table below the context table, does not fit, so the
 parent table stands beside the context table on its west side (:doc:`floorplan`, section Macros). Both macro
@@ -665,46 +668,49 @@ um and M5 at 1.08 um, every bank its M7 straps at 4.32 um. The spare grid is 9 b
 pin edge follows the placed table (``spare_keepouts_context``: 1 um inside its pin edge to 4 um outside, 1 um
 beyond its bottom and top).
 
-Flow. Every fix of the later configurations is on: the macro clock gates' drivers may take two larger sizes,
-a clock gate at its largest size whose loads see more than 50 ps is split, and the ECO reads the port delays
-after its extraction. The split hands the farther loads to a copy of the gate on the gate's own clock and
-enable nets, rather than to a buffer behind it, so both groups stand where the tree builder balanced them. On
-the derivative's layout the buffer clocks ack port 1's ``entry0`` registers 49 ps after the gate's output, and
-a copy of the gate 2 ps after it (run r23).
-No gate needed a split in the compact layout. The placer raises any density aim below 0.73 to that value
-(the rows outside the thinned channels and the guides are that full), and neither a lower routability aim nor
-thinner channels helped the global route (run r22).
+Each count bank's read-modify-write stage (the A3 to A5 registers, 272 a bank) stands in its guide in front of
+the bank's pins, since the scan swap keeps each new scan flop in its old flop's group. No register is more
+than 12 um from its bank's pin edge (``make rmw-distance OUTLINE=compact``), so the read and write data no
+longer cross the count row (run r25). With the loop at its banks the middle band filled while the child-row
+channels stayed thin, so the channels and the east strip are held to 70% during global placement, not 55%,
+and the placer aims at a density of 0.70. The global route then ends without overflow.
+
+Flow. The macro clock gates' drivers may take two larger sizes, and the ECO reads the port delays after its
+extraction. The macro clock step keeps a move only if the registers behind every cell that it shifts stay
+within 40 ps of each other (``macro_clock_skew``). Unbounded, its moves and the gate split took the flops from
+27.9 ps apart after the tree builder to 74.7 ps (r23), so the gate split stays off, as in the 1.0 GHz block
+(run r27).
 
 Constraints. ``constraints/armavir_rte_compact_func.sdc`` and ``_shift.sdc`` are the 1.0 GHz block's.
 
-Results, from the whole sign-off of run r23:
+Results, from the whole sign-off of run r27:
 
 =====================================  ======================  ======================  =========================
-Figure                                 1.0 GHz block (r14)     compact (r23)           compact target
+Figure                                 1.0 GHz block (r14)     compact (r27)           compact target
 =====================================  ======================  ======================  =========================
-setup slack, func, SS                  +34.9 ps                +30.0 ps                at least 0
-highest clock at SS                    1.036 GHz               1.031 GHz               reported
-hold slack, func, SS / FF              +17.3 / +1.3 ps         +14.6 / +1.6 ps         at least 0
-shift, setup / hold                    +3,597 / +1.3 ps        +3,552 / +1.6 ps        at least 0
-port registers from the mean, SS       26.6 ps                 36.9 ps                 at most 50 ps
-clock-pin slew, TT                     36.0 ps                 35.2 ps                 at most 60 ps
-worst clock-tree pin, SS               56.9 ps                 61.4 ps                 at most 65 ps
-standard-cell power, TT                12.95 mW                13.16 mW                at most 13.2 mW
-of which clock tree / leakage          3.78 / 0.09 mW          3.97 / 0.09 mW          reported
+setup slack, func, SS                  +34.9 ps                +38.6 ps                at least 0
+highest clock at SS                    1.036 GHz               1.040 GHz               reported
+hold slack, func, SS / FF              +17.3 / +1.3 ps         +12.5 / +2.5 ps         at least 0
+shift, setup / hold                    +3,597 / +1.3 ps        +3,620 / +2.5 ps        at least 0
+flops' skew, SS                        42.9 ps                 37.6 ps                 at most 45 ps
+port registers from the mean, SS       26.6 ps                 16.9 ps                 at most 50 ps
+clock-pin slew, TT                     36.0 ps                 36.8 ps                 at most 60 ps
+worst clock-tree pin, SS               56.9 ps                 60.6 ps                 at most 65 ps
+standard-cell power, TT                12.95 mW                12.80 mW                at most 13.2 mW
+of which clock tree / leakage          3.78 / 0.09 mW          3.64 / 0.11 mW          reported
 static drop, VDD / VSS                 0.97% / 0.92%           0.92% / 0.93%           at most 2%
-SLVT share                             1.4%                    1.3%                    at most 28%
-hold-repair cells                      686                     532                     at most 1,000
-spare cells, share of placed cells     676, 1.2%               676, 1.15%              1.0 to 1.5%
-largest register-to-cluster distance   21.0 um                 21.3 um                 at most 25 um
-utilization, start / final             56.0% / 63.6%           62.0% / 70.4%           reported
-global-route overflow, flow            1 track on 1 edge       3 tracks on 3 edges     none
+SLVT share                             1.4%                    3.5%                    at most 28%
+hold-repair cells                      686                     540                     at most 1,000
+spare cells, share of placed cells     676, 1.2%               676, 1.16%              1.0 to 1.5%
+largest register-to-cluster distance   21.0 um                 21.0 um                 at most 25 um
+read-modify-write registers > 12 um    not held                none (worst 6.3 um)     none
+utilization, start / final             56.0% / 63.6%           62.0% / 70.1%           reported
+global-route overflow, flow            1 track on 1 edge       none                    none
 =====================================  ======================  ======================  =========================
 
-The highest clock is 1 / (1.000 - 0.0300) ns, set by count bank 7's read data into its read-modify-write
-registers. The denser rows cost the clock tree some margin: the flops' skew at SS is 72.2 ps against 42.9 ps,
-and the worst tree pin is 3.6 ps inside its limit. The global route ends three tracks over, each one track on
-M6 just inside count bank 2's pin edge, where the count banks' read and write data cross the macro towards
-the crossbar (run r22); detailed routing is clean, and the item stands in ``signoff/pending``.
+The highest clock is 1 / (1.000 - 0.0386) ns, set by count bank 0's forwarding select ``a4_write`` into its
+``a4_data`` registers. The route stage's fresh global route ahead of detailed routing ends one track over on
+one edge, and detailed routing is clean.
 
 Memories
 --------

@@ -63,13 +63,16 @@ Trial                                            Std-cell  Clock    Clock     Ov
 release 1.1 layout (r13, sign-off figures)       12.91     3.74     1,130     2         +32.6
 A: spares, their flops sinks of the tree         13.22     3.96     1,130     2         +38.0
 A, tie nets held to M2 and M3                    13.29     4.04     1,301     4         +43.3
-A, spare flops' clock pins on the low tie        stopped: check_setup finds 52 unclocked register pins
+A, spare flops' clock pins on the low tie        stopped   n/a      n/a       n/a       n/a
 B: spare flops join their nearest register's     13.20     3.98     1,320     n/a       +42.2
 leaf after the tree is built
 B, skew bound 55 ps                              13.24     4.02     1,345     2         +44.0
 B, ``area_per_power`` 3                          12.99     3.81     1,219     1         +29.9
 B, placement density 0.70 (taken)                12.95     3.79     1,078     1         +21.2
 ===============================================  ========  =======  ========  ========  =======
+
+The trial with the spare flops' clock pins on the low tie stopped at the flow's setup check, which found 52
+unclocked register pins.
 
 What decided:
 
