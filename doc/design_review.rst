@@ -197,7 +197,7 @@ that shows it closed; the runs are under ``runs/``.
    * - RR-9
      - The compact outline's flops were 72.2 ps apart at SS, against the tree builder's 45 ps bound and the 1.0 GHz block's 42.9 ps, and the record blamed the denser rows without a run.
      - medium
-     - Saved after each step of the clock-tree stage, r23's tree was 25.7 ps apart after the tree builder (the block 25.0 ps). Moving the macro clock gates up the tree took it to 55.4 ps, by hanging gates on single-load balancing buffers and by upsizing upper drivers, and the gate split by a copy to 67.8 ps. The moves now stand only if the registers behind the cells they shift stay within 40 ps (``macro_clock_skew``), and the compact outline leaves the gate split off.
+     - Measured after each step of the clock-tree stage, r23's flops were 27.9 ps apart after the tree builder (the block's 26.3 ps). Moving the macro clock gates up the tree took them to 61.3 ps, by hanging gates on single-load balancing buffers and by upsizing upper drivers, and the gate split by a copy to 74.7 ps. The moves now stand only if the registers behind the cells they shift stay within 40 ps (``macro_clock_skew``), and the compact outline leaves the gate split off.
      - The project's clock skew check on the new compact layout, 37.6 ps at SS (run r27), and the step-by-step rerun of r23's tree stage (run r27)
    * - RR-10
      - The layout pictures drew the M8 and M9 straps over everything, so channels and signal routing could not be read, and no picture showed where the global route was over.
