@@ -190,7 +190,7 @@ $(FLOW_VIEWS)/$(CONFIG_NAME)_%.sdc: constraints/$(CONFIG_NAME)_%.sdc FORCE
 .PHONY: views
 views: $(FLOW_VIEW_FILES)
 
-# layout pictures of the final DEF: macros, cells and the M8 and M9 straps, full size and scaled for the README
+# layout pictures of the final DEF: macros and cells without the supply straps, full size and scaled for the README
 FLOW_PICTURE = $(FLOW_BUILD)/picture/$(DESIGN).png
 FLOW_PICTURES = $(FLOW_PICTURE) $(FLOW_BUILD)/picture/$(DESIGN)_small.png
 $(FLOW_PICTURE): $(FLOW_BUILD)/final/final.def flow/picture.tcl FORCE

@@ -9,10 +9,10 @@ foreach master $env(FLOW_MACROS) {
 }
 read_def $env(PICTURE_DEF)
 
-# Signal wires and the grid below M9 would hide the cells at this scale, so only the M9 straps, the block's
-# supply pins, are drawn over the macros and cells.
+# Signal wires and the supply grid, the M9 straps (the block's supply pins) too, would hide the cells at this
+# scale, so only the macros and cells are drawn; make routing-picture draws the wires by layer.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {{Instances/Physical/Fill cell} false}
