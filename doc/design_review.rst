@@ -203,9 +203,34 @@ that shows it closed; the runs are under ``runs/``.
      - The layout pictures drew the M8 and M9 straps over everything, so channels and signal routing could not be read, and no picture showed where the global route was over.
      - low
      - ``make routing-picture`` draws the signal wires by layer without M8 and M9, with an optional box for a hot spot, and ``make congestion-picture`` draws the global route's edges over capacity over a heat map. Its bad case, an unreadable report line, runs in CI.
-     - ``runs/layout_compact_routing.png``, ``runs/congestion_r25_62.png`` and ``runs/congestion_r26_64_*.png`` (runs r25, r26, r27)
+     - ``runs/layout_compact.png``, ``runs/congestion_r25_62.png`` and ``runs/congestion_r26_64_*.png`` (runs r25, r26, r27)
    * - RR-11
      - The README had grown to 32 kB of release history, which buried the block, its targets and its status.
      - low
      - Each release's section moved to :doc:`release_notes`. The README keeps the design, the targets table, the status with each configuration's layout commit, what is open, the release table and how to build.
      - ``README.rst`` and ``doc/release_notes.rst``, both read by docutils without error, with every run and file that they name present
+   * - RR-12
+     - The released 1.0 GHz block and 1.1 GHz grade built count-bank guides that held none of their registers (RR-8 applies to them): 891 and 999 of 2,176 read-modify-write registers stood more than 12 um from their bank's pin edge, and the grade's worst path was that loop.
+     - medium
+     - Both were rebuilt with the scan swap keeping each flop's group, three attempts each: every register stayed within 6.3 um of its bank's pin edge at every stage, and in the grade the class's final slack rose from +1.1 to +15.3 ps. Neither layout met every target of the release (RR-13, RR-14), so both keep their released layouts and their empty guides, as listed in :doc:`release_notes`.
+     - ``make rmw-distance-placed`` on each attempt and ``make rmw-distance`` in the grade candidate's sign-off (run r29)
+   * - RR-13
+     - The block's and the grade's flops owed their skew to the unbounded macro clock step (RR-9's first cause): the grade reached 46.5 ps at SS, over the tree builder's 45 ps, and the block 42.9 ps.
+     - medium
+     - Bounded at 40 ps on the estimate, the grade's step stopped at 39.3 ps (release 1.3: 47.2 ps) and the candidate signed off at 44.7 ps, but it moved the macro clock gates 7 levels in place of 52, and with 1,000 delay cells at the macros' inputs the hold-repair cells came to 1,462, over the 1,000 allowed. A tighter tree builder bound, moves ordered by cost, and upsizing for the skew did not give both rows with a clean global route. The grade keeps release 1.3's layout and its 46.5 ps; in the block the bound never took effect (25.2 to 28.0 ps in attempt b3), and it keeps release 1.2's 42.9 ps.
+     - ``cts/skew_steps.txt`` of each attempt beside a rebuild of release 1.3's tree stage, the candidate's sign-off and four trials of the clock-tree stage (run r29)
+   * - RR-14
+     - Release 1.6's cause of global-route overflow, a band denser than the placer's aim beside channels held to a third of it, had not been tried at 56%; the block's and grade's last track had been attacked in release 1.1 without that reading.
+     - medium
+     - Read at 56%, the child channels stood at their cap (55% of the aim of 0.70, some 38%) while the band reached 71 to 74%. Channels at 70% with the east strip held at 55% took the band's and the count channels' edges away; in the grade, with the strip 2 um wider, the global route ended clean at the stage and after repair. In the block the best attempt ended 4 tracks over at the stage and 1 after repair, on H edges inside the context table's pin edge where only M6 crosses the table, and every grade tree but one ended over on the same edges. The block keeps its released layout and the item stays in ``signoff/pending``.
+     - The density maps, congestion reports and pictures of the six attempts and four trials (run r29, ``runs/congestion_r29_block_3.png``, ``runs/congestion_r29_1100mhz.png``)
+   * - RR-15
+     - The README's small layout picture drew the M9 straps over everything, and RR-10 named ``runs/layout_compact_routing.png``, which was not in ``runs/``.
+     - low
+     - ``flow/picture.tcl`` leaves every supply layer out and draws macros and cells alone; ``runs/layout.png`` and ``runs/layout_small.png`` are drawn so from the 1.0 GHz block's released layout. RR-10 names ``runs/layout_compact.png``, the routing picture that is committed.
+     - ``runs/layout_small.png`` and RR-10 above, with every file that the README and this table name present (run r30)
+   * - RR-16
+     - The compact outline's hold margin, derived on its own layout in r27, is 2.9 ps while its flow keeps 2.6 ps.
+     - low
+     - The compact outline keeps its released layout, so its 2.9 ps against 2.6 ps stays listed, with FF hold at +2.5 ps after the repair on extracted parasitics. A new layout sets its margin from its own figure: the grade's candidate derived 4.3 ps, was built with it and then derived 4.1 ps (run r29).
+     - ``make hold-margin`` on r27's layout and on the grade's candidate (runs r27, r29); :doc:`release_notes`, release 1.7

@@ -2,10 +2,46 @@ Release notes
 =============
 
 Releases 1.0 to 1.2 of armavir_rte each made a new layout of the 1.0 GHz block. Releases 1.3 to 1.5 each
-added a configuration and left the released layouts byte for byte as they were, and release 1.6 gave the
-compact outline a new layout. The newest release comes first. Each section names its layout commit and the
+added a configuration and left the released layouts byte for byte as they were, release 1.6 gave the
+compact outline a new layout, and release 1.7 tried new layouts of the 1.0 GHz block and the grade and kept
+neither. The newest release comes first. Each section names its layout commit and the
 runs under ``runs/`` that hold its figures, and lists the limits that belong to that release. The targets against the current figures, the open items and the limits
 common to every configuration are in the README.
+
+Release 1.7
+-----------
+
+Release 1.7 rebuilt the 1.0 GHz block and the 1.1 GHz grade on release 1.6's fixes, the read-modify-write
+registers held at their banks and the macro clock step bounded by the registers' skew, with the placement
+densities read from each configuration's own maps, in three attempts each
+(``runs/r29_block_grade_loop_at_banks.rst``). A new layout was to be taken only if it met every target of the
+release, and neither did, so all four configurations keep their released layouts and build their final DEFs
+byte for byte (run r30, ``runs/r30_release_1_7.rst``).
+
+In both, every register stayed within 6.3 um of its bank's pin edge (released: 891 and 999 beyond 12 um). The
+child channels had filled only to some 38%, since a blockage at 55% takes that share of the placer's aim;
+held to 70% they took the band's overflow away. The block's best attempt ended its global route 4 tracks over
+at the stage and 1 after repair, on H edges just inside the context table's pin edge, where only M6 crosses the
+table. The grade, with its east strip 2 um wider, ended its global route clean, signed off with setup +23.2 ps
+(released +9.2 ps) and the flops' skew at 44.7 ps (46.5 ps), and met every target but one: its hold-repair
+cells were 1,462 against 1,000. Bounded at 40 ps, the macro clock step moved 7 levels where release 1.3's
+moved 52, and the macros' inputs, balanced with the registers, took 1,000 delay cells. Four trials of the
+clock-tree stage either kept that count or ended the global route over at the same pin edge.
+
+``flow/picture.tcl`` now draws macros and cells without the supply straps, and the README's small picture is
+the block's released layout drawn so. The runs table lists runs r25 to r30.
+
+Limits of release 1.7
+~~~~~~~~~~~~~~~~~~~~~
+
+* The block's and the grade's global routes stay one track over on one edge (``signoff/pending``), and their
+  count-bank guides stay empty, as released.
+* The grade cannot have both its skew within 45 ps and its hold cells within 1,000 with the bounded macro
+  clock step on the clean placement of run r29: each gate moved up hangs its wire on a driver that clocks many
+  registers. A step that clocks the macros early without loading the registers' drivers (a branch of their own
+  from the root, for instance) is not built.
+* The context table's pin edge is the spot that every layout of the block and the grade in run r29 ended over
+  on, or came within a track of: its pins lead west over the table, where only M6 runs.
 
 Release 1.6
 -----------

@@ -771,7 +771,15 @@ alternate between the two layers. Packed at the least pitch on one layer, the 12
 12 um of the west edge and crowded the tracks behind them. Every macro has a halo. No blockage stands in
 the finished layout, but during global placement the channels of the child row and the east strip, which
 carry the child banks', the tables' and the lanes' pins, are held to 55% cell density, so that the logic
-around them does not take the tracks those pins need. Signals route on M1 to M7. The power grid has M1 and M2
+around them does not take the tracks those pins need.
+
+Release 1.7 rebuilt the 1.0 GHz block and the 1.1 GHz grade in this outline with each count bank's
+read-modify-write registers held at its pin edge and the macro clock step bounded, in three attempts each (run
+r29). Neither layout met every target, so both keep their released layouts. The block's global route ended one
+track over after repair in the best attempt, at the context table's pin edge, where only M6 crosses the table.
+The grade's best layout met every target but the hold-repair cells (1,462 against 1,000): bounded to keep the
+flops' skew within 45 ps, the macro clock step left most macros balanced with the registers, and their inputs
+took delay cells. Signals route on M1 to M7. The power grid has M1 and M2
 rails, M5 and M6 straps, sparse M7 straps that join M6 to M8, and M8 and M9 straps that carry power only.
 The block's supply pins are its M9 straps.
 

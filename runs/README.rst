@@ -51,6 +51,23 @@ r24    c33e2f8     release runs, four      +34.9,     0      +1.3,      1, 1, 0,
                    configurations          +9.2,             +4.1,      3                9,128,
                                            +39.0,            +3.9,                       11,003,
                                            +30.0             +1.6                        9,055
+r25    cd2a213     global route, compact   +26.3      0      n/a        0         n/a    n/a         ``r25_compact_loop_at_banks.rst``
+                   loop at its banks
+                   (flow's figures)
+r26    cd2a213     global route, compact   +3.0       0      n/a        5, 1      n/a    n/a         ``r26_compact_64.rst``
+                   at 64%, three
+                   attempts (best shown)
+r27    cd2a213     whole sign-off,         +38.6      0      +2.5       0         0      9,001       ``r27_compact_signoff.rst``
+                   compact outline
+r28    039d246     release runs, four      +34.9,     0      +1.3,      1, 1, 0,  0      9,044,      ``r28_release_1_6.rst``
+                   configurations          +9.2,             +4.1,      0                9,128,
+                                           +39.0,            +3.9,                       11,003,
+                                           +38.6             +2.5                        9,001
+r29    929d915,    three attempts each     +25.0,     0      n/a,       4, 0      n/a,   n/a,        ``r29_block_grade_loop_at_banks.rst``
+       ef6fcd3     for the block and the   +23.2             +4.0                 0      9,157
+                   grade (best shown);
+                   grade candidate
+                   signed off, not taken
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run of each configuration, which ``signoff run --record`` writes, are
