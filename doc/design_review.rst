@@ -222,7 +222,7 @@ that shows it closed; the runs are under ``runs/``.
    * - RR-14
      - Release 1.6's cause of global-route overflow, a band denser than the placer's aim beside channels held to a third of it, had not been tried at 56%; the block's and grade's last track had been attacked in release 1.1 without that reading.
      - medium
-     - Read at 56%, the child channels stood at their cap (55% of the aim of 0.70, some 38%) while the band reached 71 to 74%. Channels at 70% with the east strip held at 55% took the band's and the count channels' edges away; in the grade, with the strip 2 um wider, the global route ended clean at the stage and after repair. In the block the best attempt ended 4 tracks over at the stage and 1 after repair, on H edges inside the context table's pin edge where only M6 crosses the table, and every grade tree but one ended over on the same edges. The block keeps its released layout and the item stays in ``signoff/pending``.
+     - Read at 56%, the child channels stood at their cap (55% of the aim of 0.70, some 38%) while the band reached 71 to 74%. Channels at 70% with the east strip held at 55% took the band's and the count channels' edges away; in the grade, with the strip 2 um wider, the global route ended clean at the stage and after repair. In the block the best attempt ended 4 tracks over at the stage and 1 after repair, on H edges inside the context table's pin edge where only M6 crosses the table, carrying the table's read data to gates that the placer put under it, and every grade tree but one ended over on the same edges. The block keeps its released layout and the item stays in ``signoff/pending``.
      - The density maps, congestion reports and pictures of the six attempts and four trials (run r29, ``runs/congestion_r29_block_3.png``, ``runs/congestion_r29_1100mhz.png``)
    * - RR-15
      - The README's small layout picture drew the M9 straps over everything, and RR-10 named ``runs/layout_compact_routing.png``, which was not in ``runs/``.

@@ -41,7 +41,9 @@ Limits of release 1.7
   registers. A step that clocks the macros early without loading the registers' drivers (a branch of their own
   from the root, for instance) is not built.
 * The context table's pin edge is the spot that every layout of the block and the grade in run r29 ended over
-  on, or came within a track of: its pins lead west over the table, where only M6 runs.
+  on, or came within a track of: H edges just inside its pin edge, where only M6 crosses the table. Most of
+  their nets are the table's read data on their way to single gates that the placer put under the table. A
+  guide that holds those gates in the strip beside the pins, as the count banks' guides do, was not tried.
 
 Release 1.6
 -----------

@@ -73,10 +73,15 @@ Three attempts missed the global route target, so the 1.0 GHz block keeps its re
 (``1eedace0...``) byte for byte; its settings in ``flow/settings.tcl`` are unchanged. What limits it is the
 context table's pin edge. The table's pins stand on every M4 track in groups along its east edge, facing the
 12 um strip that also carries the lanes and the child banks' nets down to the band. The edges over capacity lie
-0.7 to 1.5 um inside the table, where M1 to M4 are blocked and only M6 crosses it horizontally (7 tracks a
-gcell edge), and the nets on them are the table's own pins, 6 to 9 a gcell row, on their way west over the
-table, and a few strip nets. In the grade the strip wider by 2 um took that edge down to one (below); in the
-block, whose band had no room to spare, the same change moved the overflow into the band.
+0.2 to 1.6 um inside the table, where M1 to M4 are blocked and only M6 crosses it horizontally (7 tracks a
+gcell edge). Rebuilt to the global route stage afterwards for this reading, b3's three edges at the table
+carry 8 nets each: 6 or 7 of them are the table's read data (``rd_out[104]`` to ``rd_out[239]``, pins 5 to 11 um
+above its bottom), each with a single load, a gate placed under the table or beside it in the strip at x = 127.7
+to 162.7 um and y = 44.0 to 58.9 um, and the others are strip nets. Those read-data nets cross the table's edge
+on M6 on their way down to the gates under it. A guide that holds the table's first read-data gates in the strip
+beside their pins, as the count banks' guides do, would be a fourth attempt and was not made. In the grade the
+strip wider by 2 um took that edge down to one (below); in the block, whose band had no room to spare, the same
+change moved the overflow into the band.
 
 The 1.1 GHz grade
 -----------------
@@ -173,7 +178,7 @@ upsize the new net's driver
 
 Hold cells are counted at the global route stage. A tighter tree builder bound leaves the moves more room, and
 at 30 ps the hold cells fall to 886 with the flops at 36.2 ps, but every tree other than the candidate's ends
-its global route 1 to 3 tracks over, each time on H edges 0.7 to 1.5 um inside the context table's pin edge,
+its global route 1 to 3 tracks over, each time on H edges 0.2 to 1.6 um inside the context table's pin edge,
 the block's limiting spot. Ordering the moves by their cost, or upsizing the driver against the skew, did not
 free the bound (the cheapest moves are those that the candidate took). No layout met the hold-cell row and the
 global route row together, so the grade keeps its released final DEF (``139d0257...``) byte for byte, and
