@@ -68,6 +68,10 @@ r29    929d915,    three attempts each     +25.0,     0      n/a,       4, 0    
                    grade (best shown);
                    grade candidate
                    signed off, not taken
+r30    ed12a26     release runs, four      +34.9,     0      +1.3,      1, 1, 0,  0      9,044,      ``r30_release_1_7.rst``
+                   configurations; drill   +9.2,             +4.1,      0                9,128,
+                   sign-off PARTIAL        +39.0,            +3.9,                       11,003,
+                                           +38.6             +2.5                        9,001
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run of each configuration, which ``signoff run --record`` writes, are

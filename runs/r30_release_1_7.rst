@@ -14,7 +14,7 @@ Configuration          Final DEF SHA-256   Same DEF as        Sign-off          
 1.0 GHz block          ``1eedace0...6b``   run r14            SIGNOFF PASS, 31 passed    24 min
 1.1 GHz grade          ``139d0257...3a``   run r17            SIGNOFF PASS, 31 passed    20 min
 derivative inflight16  ``11bc1981...ad``   run r20            SIGNOFF PASS, 31 passed    22 min
-compact outline        ``e6cd9746...6a``   run r27            SIGNOFF PASS, 31 passed    22 min      
+compact outline        ``e6cd9746...6a``   run r27            SIGNOFF PASS, 31 passed    22 min
 =====================  ==================  =================  =========================  =========
 
 Every own check passed in each run. Sign-off compared the record in each run, and no figure moved from the rows
@@ -44,4 +44,6 @@ bench checks the released behavior, which the drill changes on purpose.
 CI
 --
 
-CI_TEXT
+CI on a clean clone of commit d596014 with an empty ``HOME``, alone on the machine (``.ci/run``, which calls
+``make ci``): the four configurations side by side passed in 7.5 min (release 1.6: 8.8 min). Its steps are
+release 1.6's; no configuration's guides newly hold, so no read-modify-write distance was added.
