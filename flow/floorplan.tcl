@@ -184,6 +184,42 @@ foreach {bank side edge} [expr {$count_guide_type eq "none" ? {} : $count_edges}
   puts "guide $name: [format {%.2f %.2f %.2f %.2f} {*}$box], $members instances"
 }
 
+# The context table's read data: a bit whose only load is one gate has that gate guided to a box beside the
+# table's read-data pins, so that the bit leaves its pin toward the strip and does not cross the table's edge.
+# table_read_guide gives the box as x from the pin edge and y from the lowest and highest read-data pin.
+if {[llength $table_read_guide]} {
+  set inst [$block findInst $context_table]
+  set edge [um [expr {[$inst getOrient] in {MY R180} ? [[$inst getBBox] xMax] : [[$inst getBBox] xMin]}]]
+  set side [expr {[$inst getOrient] in {MY R180} ? 1 : -1}]
+  set read_iterms [lsearch -all -inline -glob [lmap iterm [$inst getITerms] {
+    expr {[string match rd_out* [[$iterm getMTerm] getName]] ? $iterm : ""}
+  }] ?*]
+  set pin_ys [lmap iterm $read_iterms { um [[$iterm getBBox] yMin] }]
+  set pin_low [tcl::mathfunc::min {*}$pin_ys]
+  set pin_high [tcl::mathfunc::max {*}$pin_ys]
+  lassign $table_read_guide dx0 dy0 dx1 dy1
+  set xa [expr {$edge + $side * $dx0}]
+  set xb [expr {$edge + $side * $dx1}]
+  set box [list [expr {max(min($xa, $xb), $x0)}] [expr {max($pin_low + $dy0, $y0)}] \
+    [expr {min(max($xa, $xb), $x1)}] [expr {min($pin_high + $dy1, $y1)}]]
+  set region [odb::dbRegion_create $block guide_table_read]
+  $region setRegionType SUGGESTED
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region guide_table_read]
+  set members 0
+  foreach iterm $read_iterms {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [lsearch -all -inline -not -exact [lmap other [$net getITerms] { $other getInst }] $inst]
+    if {[llength $loads] == 1} {
+      $group addInst [lindex $loads 0]
+      incr members
+    }
+  }
+  if {!$members} { error "no single read-data loads found for $context_table" }
+  puts "guide guide_table_read: [format {%.2f %.2f %.2f %.2f} {*}$box], $members instances of [llength $read_iterms] read-data pins"
+}
+
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

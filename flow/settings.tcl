@@ -32,6 +32,10 @@ set count_guide_type SUGGESTED
 # levels between a count bank's macro and its bank module, and that module's read-modify-write registers
 set count_guide_levels 3
 set count_guide_registers {a[0-9]_*}
+# Box beside the context table's read-data pins that guides each read-data bit's only load, as four numbers: x
+# from the pin edge outward, twice, and y from the lowest and from the highest read-data pin; empty for none, as in
+# the 1.0 GHz block's released layout. The 1.1 GHz grade sets it (run r31).
+set table_read_guide {}
 # The scan swap makes each flop anew. Before release 1.6 the new flop joined no group, so the guides above held
 # none of their registers and only kept other cells out; the released layouts of the 1.0 GHz block, the grade and
 # the derivative were made so and keep it. With 1 the new flop joins its old flop's group.
