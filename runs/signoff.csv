@@ -22,19 +22,19 @@ armavir_rte_1100mhz,bench_ack_to_count_max_cycles,5
 armavir_rte_1100mhz,bench_last_ack_to_up_max_cycles,9
 armavir_rte_1100mhz,bench_seg_per_kcycle_4child,1000
 armavir_rte_1100mhz,bench_seg_per_kcycle_8child,500
-armavir_rte_1100mhz,cell_area_um2,9128.23
+armavir_rte_1100mhz,cell_area_um2,9203.22
 armavir_rte_1100mhz,core_area_um2,22865.1
 armavir_rte_1100mhz,die_area_um2,24201.6
 armavir_rte_1100mhz,excepted_endpoints,118
 armavir_rte_1100mhz,exceptions,11
-armavir_rte_1100mhz,hold_slack_ns,0.004114
+armavir_rte_1100mhz,hold_slack_ns,0.003547
 armavir_rte_1100mhz,max_delays_ns,7.909
 armavir_rte_1100mhz,period_ns,0.909
-armavir_rte_1100mhz,power_mw,120.134
-armavir_rte_1100mhz,setup_slack_ns,0.009246
+armavir_rte_1100mhz,power_mw,120.194
+armavir_rte_1100mhz,setup_slack_ns,0.057566
 armavir_rte_1100mhz,synth_cells,50724
 armavir_rte_1100mhz,timed_endpoints,66644
-armavir_rte_1100mhz,wire_length_um,548144
+armavir_rte_1100mhz,wire_length_um,559002
 armavir_rte_compact,bench_ack_per_kcycle,4000
 armavir_rte_compact,bench_ack_to_count_max_cycles,5
 armavir_rte_compact,bench_last_ack_to_up_max_cycles,9
