@@ -234,3 +234,18 @@ that shows it closed; the runs are under ``runs/``.
      - low
      - The compact outline keeps its released layout, so its 2.9 ps against 2.6 ps stays listed, with FF hold at +2.5 ps after the repair on extracted parasitics. A new layout sets its margin from its own figure: the grade's candidate derived 4.3 ps, was built with it and then derived 4.1 ps (run r29).
      - ``make hold-margin`` on r27's layout and on the grade's candidate (runs r27, r29); :doc:`release_notes`, release 1.7
+   * - RR-17
+     - The 1.0 GHz block's limiting edge, just inside the context table's pin edge where only M6 crosses the table, had a known cause (the table's read data bound for single gates placed under and west of the table) and no fix had been tried at it.
+     - medium
+     - An optional guide (``table_read_guide`` in ``flow/floorplan.tcl``) holds each read-data bit's only load, the I4 register's reset gate, in the strip beside the read-data pins. In both configurations the table's pin edge then carries no overflow. The block's next edge was in count bank 1's guide, at a spare cluster's end; a keep-out there gave a layout that routed clean and signed off, but drew 13.27 mW of standard-cell power against 13.2 mW, from a clock tree of 1,232 buffers where the same settings without the keep-out made 1,031. Two trials at the tree (bound 55 ps: 1,334 buffers; power price 3: 1,108 buffers and the global route 5 and 1 tracks over in bank 1's guide) did not give both rows, so the block keeps its released layout and the item stays in ``signoff/pending``.
+     - The read-data nets and loads of r29's b3, four layouts and their congestion pictures, the candidate's sign-off and its instance power beside release 1.2's (run r31, ``runs/congestion_r31_block_1.png``, ``runs/congestion_r31_block_2.png``)
+   * - RR-18
+     - The grade's hold-repair cells and its global route had been traded against each other at that same edge: the tree that took the hold cells to 886 ended over at the table's pin edge.
+     - medium
+     - With the read-data guide and the tree builder's bound at 30 ps, the grade's layout meets every target: 913 hold-repair cells (333 at macro inputs), the global route clean at the stage and after repair, the flops 38.0 ps apart at SS, setup +57.6 ps. It is the grade's release 1.8 layout.
+     - ``make signoff GRADE=1100mhz SIGNOFF_FLAGS=--record``, ``make hold-census``, ``cts/skew_steps.txt`` and the congestion picture (run r31, ``runs/congestion_r31_1100mhz.png``); release runs (run r32)
+   * - RR-19
+     - The guides that hold, the bounded macro clock step and the clean global route existed only in r29's copies: the layouts that integration receives still had 891 and 999 read-modify-write registers more than 12 um from their banks and the pending row.
+     - medium
+     - The grade's released layout now holds every one of the 2,176 registers within 6.3 um of its bank's pin edge, with the bounded step and a clean global route, and ``make rmw-distance`` runs in its own checks and ``make rmw-distance-placed`` in its CI. The 1.0 GHz block keeps release 1.2's layout (RR-17), with its 891 registers and its pending row, and so do the derivative's empty guides.
+     - The grade's sign-off and CI (runs r31, r32); ``signoff/pending``

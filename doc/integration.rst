@@ -250,56 +250,61 @@ The grade ``armavir_rte_1100mhz`` has the pins, outline, macro places and abstra
 0.909 ns, and its neighbours keep their share of the shorter cycle (:doc:`spec`, section Speed grades). Its
 views come from ``make views GRADE=1100mhz`` into ``build/armavir_rte_1100mhz/views/``, named
 ``armavir_rte_1100mhz*``, and its Liberty models are committed as ``views/armavir_rte_1100mhz_SS.lib``,
-``_TT.lib`` and ``_FF.lib``. The cell in them is still ``armavir_rte``. Every figure below is from run r17
-(``runs/r17_grade_1100mhz.rst``), beside run r14 of the 1.0 GHz block.
+``_TT.lib`` and ``_FF.lib``. The cell in them is still ``armavir_rte``. Every figure below is from run r31
+(``runs/r31_table_read_guide.rst``), the grade's release 1.8 layout, beside run r14 of the 1.0 GHz block.
 
 =============  ====================  ====================  =============================================
 Interface      Budget, 1.0 / 1.1     Setup, SS / hold, FF  Worst setup path, grade
 =============  ====================  ====================  =============================================
-west, in       400 / 364             +51.8 / +10.9         ``up_ready`` to a retire register
-west, out      400 / 364             +162.3 / +56.7        reset synchronizer to ``up_valid``
-east, in       550 / 500             +65.4 / +20.8         ``lane1_ready`` to a lane buffer clock gate
-east, out      550 / 500             +63.5 / +47.6         reset synchronizer to ``lane3_valid``
-south, in      500 / 455             +125.7 / +8.1         ``ack2_valid`` to an ack port clock gate
-south, out     500 / 455             +75.7 / +68.8         reset synchronizer to ``ack0_ready``
+west, in       400 / 364             +61.5 / +3.5          ``up_ready`` to a retire clock gate
+west, out      400 / 364             +147.4 / +55.4        reset synchronizer to ``in_ready``
+east, in       550 / 500             +59.4 / +11.7         ``lane1_ready`` to a lane buffer clock gate
+east, out      550 / 500             +102.5 / +46.5        reset synchronizer to ``lane3_valid``
+south, in      500 / 455             +85.7 / +5.9          ``ack1_valid`` to an ack port clock gate
+south, out     500 / 455             +121.7 / +76.4        reset synchronizer to ``ack1_ready``
 =============  ====================  ====================  =============================================
 
 Every interface of the grade meets its budget. The table gives the worst slack of each interface's port
 paths in ps, setup at SS and hold at FF, from ``make port-slack GRADE=1100mhz`` on the grade's layout with
-sign-off's parasitics of run r17. Over the whole grade, sign-off gives +9.2 ps of setup at SS (count bank
-7's ``a4_write`` into its ``a4_data`` registers) and +4.1 ps of hold at FF, so its highest clock at SS is
-1.111 GHz, against 1.036 GHz for the 1.0 GHz block (``runs/r17_grade_1100mhz.rst``).
+sign-off's parasitics of run r31. Over the whole grade, sign-off gives +57.6 ps of setup at SS (count bank
+7's macro read into its ``miss_count`` registers) and +3.5 ps of hold at FF (``in_data[119]`` into an ingress
+register), so its highest clock at SS is 1.174 GHz, against 1.036 GHz for the 1.0 GHz block
+(``runs/r31_table_read_guide.rst``). Against the routed layout at SS (``make views-ports GRADE=1100mhz``), its SS
+model agrees within 1.0 ps at each interface's worst setup and hold pin and within 14.6 ps at every input pin
+(``in_valid`` hold); its clock-to-output arcs, with the constraints' derates put on them, lie within 2.4 ps of the
+layout's at every output.
 
 ==========================================  ===============  ===============  ===============
 Clock tree, func mode, ps                   SS, 1.0 / 1.1    TT, 1.0 / 1.1    FF, 1.0 / 1.1
 ==========================================  ===============  ===============  ===============
-insertion delay, mean of port registers     238.9 / 253.1    170.9 / 182.5    132.8 / 143.1
-skew between port registers                 41.7 / 40.6      29.6 / 31.8      23.8 / 27.9
-port register farthest from the flop mean   28.2 / 26.6      19.9 / 20.7      15.2 / 16.9
-skew over all 12,494 flops (52 spares)      42.9 / 46.5      30.9 / 36.9      24.8 / 31.6
-mean insertion delay, the 18 macros         219.5 / 187.0    157.7 / 135.6    123.0 / 107.1
-worst transition at a clock tree pin        56.9 / 59.6      44.1 / 45.7      39.9 / 41.0
+insertion delay, mean of port registers     238.9 / 255.1    170.9 / 183.1    132.8 / 142.6
+skew between port registers                 41.7 / 38.0      29.6 / 24.1      23.8 / 19.6
+port register farthest from the flop mean   28.2 / 19.2      19.9 / 12.1      15.2 / 10.7
+skew over all 12,494 flops (52 spares)      42.9 / 38.0      30.9 / 25.5      24.8 / 22.0
+mean insertion delay, the 18 macros         219.5 / 222.5    157.7 / 160.3    123.0 / 125.4
+worst transition at a clock tree pin        56.9 / 59.7      44.1 / 45.1      39.9 / 40.5
 ==========================================  ===============  ===============  ===============
 
-Source: the project's skew check (``make clock-skew GRADE=1100mhz``). The grade's macros are clocked further
-ahead of the registers than the 1.0 GHz block's, because its macro clock gates move further up the tree
-(:doc:`spec`, section Clocking). Sign-off's timing of run r17 puts the clock arrival that the budgets count
-from at 246.4, 178.5 and 140.7 ps at SS, TT and FF, and the slew at the clock pins at 36.6 ps at TT.
+Source: the project's skew check (``make clock-skew GRADE=1100mhz``). The grade's macro clock step is bounded
+by the registers' skew (40 ps on the placement's estimate), so its macros are clocked 30.8 ps (SS) ahead of the
+flops' mean, less far than in release 1.3's grade (:doc:`spec`, section Clocking). Sign-off's timing of run r31
+puts the clock arrival that the budgets count from at 252.4, 181.6 and 142.0 ps at SS, TT and FF, and the slew
+at the clock pins at 35.4 ps at TT.
 
 ==========================================  ==========================  ==========================
-Power and drop, TT                          1.0 GHz (r14)               1.1 GHz grade (r17)
+Power and drop, TT                          1.0 GHz (r14)               1.1 GHz grade (r31)
 ==========================================  ==========================  ==========================
-power on the workload (estimate)            109.3 mW                    120.1 mW
-of which macros                             96.4 mW (52.0 allowance)    105.8 mW (57.2 allowance)
-standard cells                              12.95 mW                    14.37 mW
-of which clock tree / leakage               3.78 / 0.09 mW              4.18 / 0.10 mW
+power on the workload (estimate)            109.3 mW                    120.2 mW
+of which macros                             96.4 mW (52.0 allowance)    105.7 mW (57.2 allowance)
+standard cells                              12.95 mW                    14.49 mW
+of which clock tree / leakage               3.78 / 0.09 mW              4.11 / 0.10 mW
 static drop, VDD                            0.97% (6.81 mV)             1.07% (7.49 mV)
-static drop, VSS                            0.92% (6.44 mV)             1.01% (7.08 mV)
+static drop, VSS                            0.92% (6.44 mV)             1.02% (7.11 mV)
 ==========================================  ==========================  ==========================
 
 The grade's macros are counted at 2.2 mW (single port) and 3.3 mW (1R1W) at full load, the 1.0 GHz figures
 scaled with the clock. In scan test the grade is the 1.0 GHz block's: the same chains, the same 100 MHz shift
-with the same tester budgets, and in run r17 +3,650 ps of setup and +4.1 ps of hold in the shift mode.
+with the same tester budgets, and in run r31 +3,646 ps of setup and +3.5 ps of hold in the shift mode.
 Derivative inflight16
 ---------------------
 

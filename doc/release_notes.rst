@@ -3,10 +3,49 @@ Release notes
 
 Releases 1.0 to 1.2 of armavir_rte each made a new layout of the 1.0 GHz block. Releases 1.3 to 1.5 each
 added a configuration and left the released layouts byte for byte as they were, release 1.6 gave the
-compact outline a new layout, and release 1.7 tried new layouts of the 1.0 GHz block and the grade and kept
-neither. The newest release comes first. Each section names its layout commit and the
+compact outline a new layout, release 1.7 tried new layouts of the 1.0 GHz block and the grade and kept
+neither, and release 1.8 gave the grade a new layout. The newest release comes first. Each section names its layout commit and the
 runs under ``runs/`` that hold its figures, and lists the limits that belong to that release. The targets against the current figures, the open items and the limits
 common to every configuration are in the README.
+
+Release 1.8
+-----------
+
+Release 1.8 aims at the spot that limited release 1.7's layouts of the 1.0 GHz block and the 1.1 GHz grade:
+H edges just inside the context table's pin edge, where only M6 crosses the table and the table's read data
+crossed it on the way to single gates placed under the table (``runs/r31_table_read_guide.rst``). An optional
+guide in ``flow/floorplan.tcl`` (``table_read_guide``) holds each read-data bit's only load, the I4 register's
+reset gate, in the strip beside the read-data pins. The grade takes a new layout, that of commit b2b1c4e; the
+1.0 GHz block, the derivative and the compact outline keep theirs byte for byte (run r32,
+``runs/r32_release_1_8.rst``).
+
+The grade is r29's clean placement with the read-data guide and the tree builder's bound at 30 ps. Its global
+route ends without overflow at the stage and after repair, every read-modify-write register stands within 6.3 um
+of its bank's pin edge (released: 999 beyond 12 um), and it signs off with setup +57.6 ps at SS (released
++9.2 ps), the flops 38.0 ps apart at SS (46.5 ps), 913 hold-repair cells (985) and 14.49 mW of standard-cell
+power (14.37 mW). ``make rmw-distance`` joins its own checks, and ``make rmw-distance-placed`` its CI.
+
+In the block the guide freed the table's pin edge too, and a spare keep-out between count banks 1 and 2 took the
+last edge, in bank 1's guide. That layout routed clean at every stage and signed off, but drew 13.27 mW of
+standard-cell power against 13.2 mW: the tree builder made 1,232 clock buffers for its placement, 201 more
+than for the same settings without the keep-out. A wider tree bound grew the tree, and a higher power price for
+placement shrank it but ended the global route over in bank 1's guide, so the block keeps its released layout.
+The drill was written for that layout and passed its frozen check, but is not kept, since the layout is not.
+
+Limits of release 1.8
+~~~~~~~~~~~~~~~~~~~~~
+
+* The 1.0 GHz block's global route stays one track over on one edge (``signoff/pending``), its count-bank
+  guides stay empty and its macro clock step unbounded, as released in release 1.2.
+* Across the block's layouts of run r31 the tree builder's buffer count moved by 300 (1,031 to 1,334) for
+  changes that do not touch the clock, and 0.22 mW of the candidate's 0.32 mW over release 1.2 came from it.
+  With the power target 0.25 mW above release 1.2's figure, a new block layout meets it only with a tree at
+  about release 1.2's size; nothing in the flow steers the tree builder to that.
+* Count bank 1's guide is the block's next edge once the table's pin edge is free: it was over in two of the
+  four layouts of run r31 and two of r29.
+* The grade's route stage, which routes afresh ahead of detailed routing, ends 1 track over on one edge, as the
+  other configurations' do; detailed routing is clean. Its hold margin in use is 4.3 ps, and its layout derives
+  3.0 ps.
 
 Release 1.7
 -----------

@@ -442,12 +442,15 @@ release 1.0 (r11)                      2,048           2.56 ps          5.33 ps 
 release 1.1 (r13)                      1,425           5.23 ps          6.17 ps      +1.9 ps
 release 1.2, 1.0 GHz (r16)             1,900           4.07 ps          5.32 ps      +1.3 ps
 1.1 GHz grade (r16, r17)               1,272           1.19 ps          4.01 ps      +4.1 ps
+1.1 GHz grade, release 1.8 (r31)       1,183           2.97 ps          7.08 ps      +3.5 ps
 derivative inflight16 (r20)            1,640           2.97 ps          8.79 ps      +3.9 ps
 compact outline (r23)                  1,559           5.16 ps          8.05 ps      +1.6 ps
 compact outline (r27)                  1,076           2.83 ps          8.13 ps      +2.5 ps
 =====================================  ==============  ===============  ===========  ===================
 
-Every configuration uses 2.6 ps. The grade's own layout needs 1.2 ps, the derivative's 3.0 ps and the compact
+Every configuration uses 2.6 ps but the grade, which since release 1.8 uses 4.3 ps, derived on release 1.7's
+candidate layout (run r29); its release 1.8 layout, built with it, derives 3.0 ps (run r31). Release 1.3's grade
+layout needed 1.2 ps, the derivative's 3.0 ps and the compact
 outline's 2.9 ps (5.2 ps in r23). The 1.0 GHz layout would take 4.1 ps,
 but a higher margin buys little there: a trial with 5.3 ps on release 1.1 (run r12) put in 860 hold cells
 in place of 607 for 14 ps less setup slack, and one with 3.9 ps on the grade (run r16) put in 1,231 in
@@ -779,7 +782,15 @@ r29). Neither layout met every target, so both keep their released layouts. The 
 track over after repair in the best attempt, at the context table's pin edge, where only M6 crosses the table.
 The grade's best layout met every target but the hold-repair cells (1,462 against 1,000): bounded to keep the
 flops' skew within 45 ps, the macro clock step left most macros balanced with the registers, and their inputs
-took delay cells. Signals route on M1 to M7. The power grid has M1 and M2
+took delay cells.
+
+Release 1.8 guided the context table's read data to the strip beside its read-data pins (``table_read_guide``):
+each bit's only load, the I4 register's reset gate, stands there, so no read-data net crosses the table's edge
+(run r31). The grade, whose strip is 14 um wide and whose macros move 1.8 um west, takes that layout, with the
+registers at their banks, the macro clock step bounded at 40 ps and the tree builder's bound at 30 ps; its
+global route ends clean and it meets every target. The block's layout with the guide also routed clean, after a
+spare keep-out between count banks 1 and 2, but drew 0.07 mW over its power target, so the block keeps release
+1.2's layout. Signals route on M1 to M7. The power grid has M1 and M2
 rails, M5 and M6 straps, sparse M7 straps that join M6 to M8, and M8 and M9 straps that carry power only.
 The block's supply pins are its M9 straps.
 

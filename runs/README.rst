@@ -72,6 +72,16 @@ r30    ed12a26     release runs, four      +34.9,     0      +1.3,      1, 1, 0,
                    configurations; drill   +9.2,             +4.1,      0                9,128,
                    sign-off PARTIAL        +39.0,            +3.9,                       11,003,
                                            +38.6             +2.5                        9,001
+r31    3f4015b,    read-data guide: four   +42.0,     0      +5.1,      0, 0      0,     9,064,      ``r31_table_read_guide.rst``
+       b2b1c4e     block layouts (c2m      +57.6             +3.5                 0      9,203
+                   signed off, not taken
+                   for power) and the
+                   grade (signed off,
+                   taken)
+r32    b2b1c4e     release runs, four      +34.9,     0      +1.3,      1, 0, 0,  0      9,044,      ``r32_release_1_8.rst``
+                   configurations; drill   +57.6,            +3.5,      0                9,203,
+                   sign-off PARTIAL        +39.0,            +3.9,                       11,003,
+                                           +38.6             +2.5                        9,001
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run of each configuration, which ``signoff run --record`` writes, are
