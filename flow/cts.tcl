@@ -18,6 +18,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend spare_flops $inst
   }
 }
+# With macro_clock_tree set, the macro clock gates stay off the register tree too, and get a tree of their own
+# once it stands (flow/macro_tree.tcl).
+source [file join [file dirname [info script]] macro_clocks.tcl]
+if {$macro_clock_tree ne ""} {
+  source [file join [file dirname [info script]] macro_tree.tcl]
+  set macro_gates [macro_tree_gates]
+  macro_tree_detach $macro_gates
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$cluster_options
 set registers {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -66,9 +74,13 @@ proc flop_skew {step file} {
 set skew_steps [open $reports/skew_steps.txt w]
 
 # macro clocks ahead of the registers'
-source [file join [file dirname [info script]] macro_clocks.tcl]
 flop_skew "clock tree" $skew_steps
-advance_macro_clocks $macro_clock_levels $macro_clock_slew $reports/macro_clocks.txt $macro_clock_upsize $macro_clock_skew
+if {$macro_clock_tree ne ""} {
+  macro_clock_tree $macro_gates $macro_clock_tree $clock_root_buffer $macro_clock_delay_buffer $macro_clock_most_delays \
+    $reports/macro_clocks.txt
+} else {
+  advance_macro_clocks $macro_clock_levels $macro_clock_slew $reports/macro_clocks.txt $macro_clock_upsize $macro_clock_skew
+}
 flop_skew "macro clocks moved" $skew_steps
 
 # gates that can grow no more split their far loads off

@@ -192,6 +192,13 @@ set macro_clock_upsize 0
 # skew of the registers (ps, latest arrival on the placement's estimate) that the moves may widen the tree to;
 # empty for no bound, as in the released layouts
 set macro_clock_skew {}
+# Lead (ps) of the macro pins' mean clock arrival over the registers' mean on the placement's estimate, for macro
+# clock gates on a tree of their own (flow/macro_tree.tcl) in place of the moves above; empty for none, as in the
+# released layouts
+set macro_clock_tree {}
+# the cell that delays the register tree's root for that lead, and the most such cells
+set macro_clock_delay_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_most_delays 4
 # A clock gate at its largest size whose loads see more than this slew (ps) on the placement's estimate gets a
 # clock buffer beside it for the group of loads farther away; 0 is off, as in the 1.0 GHz layout
 set clock_gate_split_slew 0
