@@ -54,6 +54,20 @@ congestion-picture: $(CONGESTION_MAP) scripts/congestion_picture.py
 	  --heatmap $(CONGESTION_MAP) --title "$(CONFIG_NAME), $(PICTURE_CLOCK): global route congestion" \
 	  --output $(CONGESTION_PICTURE)
 
+# Clock buffers of the clock tree stage by what they drive (leaf, one clock gate, macro pin, trunk); a report.
+# CLOCK_TREE_DEFS and CLOCK_TREE_LABELS draw other layouts beside it, one panel each (run r33).
+CLOCK_TREE_PICTURE = $(PICTURE_DIR)/$(CONFIG_NAME)_clock_tree.png
+CLOCK_TREE_DEFS ?=
+CLOCK_TREE_LABELS ?=
+
+.PHONY: clock-tree-map
+clock-tree-map: $(FLOW_BUILD)/cts/cts.odb scripts/clock_tree_map.py
+	@mkdir -p $(PICTURE_DIR)
+	@$(PYTHON) scripts/clock_tree_map.py $(foreach d,$(CLOCK_TREE_DEFS),--def $(d)) $(foreach l,$(CLOCK_TREE_LABELS),--label $(l)) \
+	  --def $(FLOW_BUILD)/cts/cts.def --label $(CONFIG_NAME) --lef $(PICTURE_LEFS) \
+	  --title "$(CONFIG_NAME), $(PICTURE_CLOCK): clock buffers at the clock tree stage, by what they drive" \
+	  --output $(CLOCK_TREE_PICTURE)
+
 # bad case: an unreadable report line
 CONGESTION_BAD = tests/cases/congestion_report_bad
 congestion-picture-bad:
