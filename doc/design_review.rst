@@ -249,3 +249,18 @@ that shows it closed; the runs are under ``runs/``.
      - medium
      - The grade's released layout now holds every one of the 2,176 registers within 6.3 um of its bank's pin edge, with the bounded step and a clean global route, and ``make rmw-distance`` runs in its own checks and ``make rmw-distance-placed`` in its CI. The 1.0 GHz block keeps release 1.2's layout (RR-17), with its 891 registers and its pending row, and so do the derivative's empty guides.
      - The grade's sign-off and CI (runs r31, r32); ``signoff/pending``
+   * - RR-20
+     - The tree builder's buffer count was not steered: across release 1.8's block layouts it moved by 300 (1,031 to 1,334) for changes that do not touch the clock, more than the 0.25 mW between release 1.2's power and the target.
+     - medium
+     - On c2's placement the 201 extra buffers were all in the trunk: 146 BUFx2 each driving one clock gate (context, flag, retire-bitmap and count-bank gates, across the middle of the core), with the registers' leaves the same in size and span. Two changes removed them: a bound on registers per leaf (``clock_cluster_size``), which weakened the nets above the macro clock gates so that the macro clock step moved fewer levels and the hold cells rose to 1,314 and 1,193, and an optional tree of their own for the macro clock gates (``macro_clock_tree``, ``flow/macro_tree.tcl``), which gave the smallest register tree on each of four placements (956 to 1,077 buffers) and a macro lead that no longer depends on the register tree. Both stay off in the released layouts.
+     - The trees of c1 and c2 compared and mapped, trials of the tree step on five placements, 66 probes of the tree and global route stages, three layouts (run r33, ``runs/clock_tree_r33.png``)
+   * - RR-21
+     - The block's clean-routed candidate missed power by 0.07 mW, less than placements scatter by, so its figure was a property of the tree it happened to get.
+     - medium
+     - With the macro clock gates on their own tree, c2's placement signed off at 12.97 mW (c2m: 13.27 mW), with the clock tree at 3.74 mW (4.01 mW), setup +40.3 ps, the flops 22.7 ps apart at SS and 519 hold-repair cells. Its global route ends one track over on one edge at the stage, on the context table's pin edge, and clean after repair; of 32 probes of the tree step on the same placement, 17 ended one or two tracks over at the stage at 18 places, so that row now limits. The three attempts are spent and the block keeps release 1.2's layout, with the row in ``signoff/pending``.
+     - d3's ``make signoff`` (SIGNOFF PASS, 31 passed), sign-off's power check on d1 and d2, their congestion pictures (run r33, ``runs/congestion_r33_block_1.png`` to ``_3.png``)
+   * - RR-22
+     - Count bank 1's guide was the block's next edge once the context table's pin edge was free.
+     - low
+     - With release 1.8's spare keep-out between count banks 1 and 2, bank 1's guide carried an edge over in 1 of the 32 probes on c2's placement and in none of the three layouts. The edges that remain move with the tree: count-bank channels, the band and the context table's pin edge.
+     - The probes' congestion reports (run r33)

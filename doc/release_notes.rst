@@ -4,9 +4,45 @@ Release notes
 Releases 1.0 to 1.2 of armavir_rte each made a new layout of the 1.0 GHz block. Releases 1.3 to 1.5 each
 added a configuration and left the released layouts byte for byte as they were, release 1.6 gave the
 compact outline a new layout, release 1.7 tried new layouts of the 1.0 GHz block and the grade and kept
-neither, and release 1.8 gave the grade a new layout. The newest release comes first. Each section names its layout commit and the
+neither, release 1.8 gave the grade a new layout, and release 1.9 tried new layouts of the 1.0 GHz block against
+its clock tree and kept none. The newest release comes first. Each section names its layout commit and the
 runs under ``runs/`` that hold its figures, and lists the limits that belong to that release. The targets against the current figures, the open items and the limits
 common to every configuration are in the README.
+
+Release 1.9
+-----------
+
+Release 1.9 looks for why the tree builder made 1,232 clock buffers for release 1.8's clean-routed block
+placement (c2) and 1,031 for the same settings without its spare keep-out, and aims at that cause on c2's
+placement, for the 1.0 GHz block alone (``runs/r33_macro_clock_tree.rst``). The registers' leaves were the same
+in both trees; the 201 extra buffers stood in the trunk, 146 of them a BUFx2 ahead of a single clock gate each,
+across the middle of the core. Two changes removed them: a bound on the registers per leaf, and keeping the 34
+macro clock gates off the register tree while it is built. The clock-tree stage now has the second as an
+option, ``macro_clock_tree``: the macro clock gates get a tree of their own from the clock port once the register
+tree stands, and the register tree's root waits until the macro pins lead the registers by the given time, in
+place of the step that moves each macro gate up the register tree as far as its nets allow. It is off in every
+released layout, whose final DEFs build as before.
+
+Three layouts were built on c2's placement. With the leaves bounded the power fell to 12.94 mW, but the macro
+clock step moved few levels and the hold-repair cells rose to 1,314, and 1,193 with larger drivers for the step.
+With the macro clock gates on their own tree the layout signed off with 12.97 mW (c2m: 13.27 mW), setup
++40.3 ps at SS, the flops 22.7 ps apart and 519 hold-repair cells, and its global route ended one track over on
+one edge at the stage, on the context table's pin edge, and clean after repair. Each missed one row, so the
+1.0 GHz block keeps its released layout, and all four configurations build their released final DEFs byte for
+byte (run r34, ``runs/r34_release_1_9.rst``).
+
+Limits of release 1.9
+~~~~~~~~~~~~~~~~~~~~~
+
+* The 1.0 GHz block's global route stays one track over on one edge (``signoff/pending``), its guides empty and
+  its macro clock step unbounded, as released in release 1.2.
+* The block's placement of release 1.8 is at the edge of routing capacity: of 32 probes of the tree and global
+  route stages on it, 17 ended one or two tracks over at the stage, at 18 places, and which ones do follows no
+  setting. A layout that meets the global route row on it does so by the tree it gets.
+* The tree builder's log reports totals only, so its reason for giving c2's clock gates a cluster each is
+  inferred from the runs, not read.
+* ``macro_clock_tree`` has been signed off on one layout (d3 of run r33), not released; the clock group of the
+  flow's power estimate at SS with default activity, which the probes report, is not a sign-off figure.
 
 Release 1.8
 -----------

@@ -472,6 +472,15 @@ to carry it. The 1.1 GHz grade uses two, which takes its macro hold cells from 6
 layout keeps none, as released in release 1.2; run r16 shows the same change there from 571 macro hold
 cells to 79, with 20 ps more setup slack, for its next layout.
 
+In place of those moves the flow can give the macro clock gates a tree of their own (``macro_clock_tree``,
+``flow/macro_tree.tcl``): the gates stay off the register tree while it is built, then take a tree from the
+clock port built for the least spread, and the register tree's root takes BUFx12f delay cells until the macro
+pins' mean arrival leads the registers' mean by the given time. The macros' lead then no longer depends on the
+nets that the register tree puts above their gates, and the tree builder no longer balances the gates' 60 ps
+from gate to macro pin against the registers. On release 1.8's block placement, with a lead of 60 ps, it gave
+1,125 clock buffers in place of 1,232, the flops 22.7 ps apart at SS and 519 hold-repair cells (run r33). No
+released layout uses it.
+
 Port budgets
 ~~~~~~~~~~~~
 

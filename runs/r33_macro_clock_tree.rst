@@ -21,7 +21,9 @@ Where the extra buffers stand
 c1 and c2 were rebuilt to the clock tree stage (``cts.odb``, both as in r31) and their clock networks read from
 the clock port through buffers and clock gates. A leaf buffer drives registers; a trunk buffer drives buffers,
 clock gates or the 34 macro clock gates. Sinks per leaf and spans are of the buffer-driven leaf nets; the span is
-the width plus height of the box around a leaf's registers. The released layout (r14) is beside them.
+the width plus height of the box around a leaf's registers. The released layout (r14) is beside them. The counts
+are those of the stage's saved layout, after the macro clock step; the trial table below counts right after the
+tree builder, so its single-gate figures differ by a few.
 
 ==============================================  ==============  ==============  ==============
 Clock tree stage                                r14             c1 (r31)        c2 (r31)
