@@ -39,3 +39,9 @@ Every check that ran passed, with r15's figures: frozen 18 of 18, equiv 6 of 6 a
 synthesis, rtl 7 of 7 against the patched RTL, slack 42 of 42 (setup +34.9 ps at SS, hold +1.3 ps at FF), DRC
 and LVS clean. The function group did not run, as in r15: the locked bench checks the released behavior, which
 the drill changes on purpose. No drill was written for r33's layouts, since none was taken.
+
+CI
+--
+
+CI on a clean clone of commit 5aefce3 with an empty ``HOME``, alone on the machine (``.ci/run``, which calls
+``make ci``): the four configurations side by side passed in 6.5 min (release 1.8: 6.9 min).
