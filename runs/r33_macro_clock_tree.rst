@@ -103,6 +103,8 @@ change from c2m                                none             registers per   
 clock buffers (all)                            1,232            1,154            1,154            1,125
 of which single-gate                           146              8                8                30
 macro clock levels moved / root delays         49 / n/a         8 / n/a          22 / n/a         n/a / 2
+levels (root at 1)                             1 to 8           1 to 7           1 to 7           1 to 10
+clock group, flow's estimate at SS (mW)        6.32             5.89             5.90             5.92
 flops' skew on the estimate: tree / moved      23.8 / 39.3      26.9 / 41.6      26.9 / 36.0      22.7 / 22.8
 hold-repair cells (at macro inputs)            783 (n/a)        1,314 (887)      1,193 (690)      519 (356)
 overflow, grt stage / after repair             0 / 0            0 / 0            0 / 0            1 / 0
@@ -134,8 +136,12 @@ d3
   at SS (own check), clock slew 60.1 ps at SS and 37.7 ps at TT, 12.97 mW of standard-cell power, SLVT 1.5%, drop
   0.97% and 0.92%, 689 spares within 21.1 um, and it derives a hold margin of 3.2 ps, inside the 4.6 ps in use.
   Its global route ends one track over on one edge at the stage: H, capacity 7, usage 8, at (161.9, 82.1), on
-  the context table's pin edge, with a clock net of the staging gates among its nets
-  (``runs/congestion_r33_block_3.png``); after repair it is clean.
+  the context table's pin edge (``runs/congestion_r33_block_3.png``). Its eight nets are seven signal nets among the
+  staging registers, the table's pins and unnamed gates in the strip, and the clock net below lane 1's head-buffer
+  gate (``g_lane[1].u_buffer.u_head_gate``), whose BUFx12f stands in the strip at (164.4, 82.1) and drives
+  leaves on both sides of the table, two of them at x = 127.5 um, so that it crosses the table at its pin edge;
+  after repair the route is clean. d3's register tree reaches 8 to 10
+  levels, two of them the root's delays.
 
 Each of the three misses one row: d1 and d2 the hold-repair cells (1,000 at most), d3 the global route at the
 stage. The three attempts are spent, so the 1.0 GHz block keeps its released layout (final DEF
