@@ -143,6 +143,12 @@ d3
   after repair the route is clean. d3's register tree reaches 8 to 10
   levels, two of them the root's delays.
 
+d3's ``make signoff`` in its copy, 22 minutes, alongside the first release run of run r34::
+
+    figures: ... synth_cells=50185 die_area_um2=24202 core_area_um2=22865 cell_area_um2=9044.2
+      wire_length_um=5.3551e+05 power_mw=109.31 period_ns=1 setup_slack_ns=0.040289 hold_slack_ns=0.004074 ...
+    SIGNOFF PASS armavir_rte: 31 passed; not applicable: frozen, antenna, levels
+
 Each of the three misses one row: d1 and d2 the hold-repair cells (1,000 at most), d3 the global route at the
 stage. The three attempts are spent, so the 1.0 GHz block keeps its released layout (final DEF
 ``1eedace0...6b``), its settings leave ``clock_cluster_size`` and ``macro_clock_tree`` empty, and the global
