@@ -33,13 +33,15 @@ set count_guide_type SUGGESTED
 set count_guide_levels 3
 set count_guide_registers {a[0-9]_*}
 # Box beside the context table's read-data pins that guides each read-data bit's only load, as four numbers: x
-# from the pin edge outward, twice, and y from the lowest and from the highest read-data pin; empty for none, as in
-# the 1.0 GHz block's released layout. The 1.1 GHz grade sets it (run r31).
-set table_read_guide {}
+# from the pin edge outward, twice, and y from the lowest and from the highest read-data pin; empty for none. From
+# the halo to the core's edge and 2 um beyond the lowest and highest pin: the bits then leave their pins eastward,
+# and the table's pin edge, the block's tightest spot before, carries no overflow (runs r29, r31).
+set table_read_guide {1.0 -2.0 14.0 2.0}
 # The scan swap makes each flop anew. Before release 1.6 the new flop joined no group, so the guides above held
-# none of their registers and only kept other cells out; the released layouts of the 1.0 GHz block, the grade and
-# the derivative were made so and keep it. With 1 the new flop joins its old flop's group.
-set scan_swap_keep_groups 0
+# none of their registers and only kept other cells out; the derivative's released layout was made so and keeps
+# it. With 1 the new flop joins its old flop's group, and every read-modify-write register stands within 6.3 um
+# of its bank's pin edge from global placement on (runs r29, r33).
+set scan_swap_keep_groups 1
 # macros whose pin edge gets an M5 keep-out this many um to either side, so that the router reaches their pins
 # along M4 and drops no via onto them; none in the 1.0 GHz block
 set pin_edge_keepout_masters {}
@@ -135,9 +137,11 @@ set spare_cover 22.5
 set spare_pitch {21.5 22.0}
 set spare_sample 1.08
 set spare_edge 2.0
-# Keep-out boxes, four numbers each (x0 y0 x1 y1), where global routing is tight (runs r12, r13): the band along the context table's
-# east pin edge, and the strip under count bank 4 beside the grid's M5 strap at x = 99.8.
-set spare_keepouts {161.6 55.0 166.6 103.8 96.0 2.16 104.0 11.2}
+# Keep-out boxes, four numbers each (x0 y0 x1 y1), where global routing is tight: the band along the context
+# table's east pin edge and the strip under count bank 4 beside the grid's M5 strap at x = 99.8 (runs r12, r13),
+# and the middle of the channel between count banks 1 and 2, where a cluster stood among bank 1's
+# read-modify-write loop and its gates and the global route ended one track over (run r31).
+set spare_keepouts {161.6 55.0 166.6 103.8 96.0 2.16 104.0 11.2 40.0 24.0 61.1 36.0}
 # Keep-out boxes that follow the placed context table, four numbers each: x from its pin edge, y from its bottom,
 # x from its pin edge, y from its top
 set spare_keepouts_context {}
@@ -146,10 +150,13 @@ set spare_keepouts_context {}
 # 0.70 since release 1.2: with the spare clusters fixed in the rows, placement at 0.60 spread the registers and
 # the tree took 1,320 buffers (3.98 mW) against 1,130 in release 1.1; at 0.70 it took 1,078 (3.79 mW; run r14)
 set place_density 0.70
-# cell density in the channels in front of macro pin edges, in percent, during global placement
-set channel_density 55
-# the same for the east strip beside the tables; empty takes channel_density
-set east_strip_density {}
+# cell density in the channels in front of macro pin edges, in percent, during global placement. At 55% the
+# child channels filled to 24 to 38% at the placer's aim while the band ran at 55 to 71%; at 70% they take cells
+# out of the band (run r29).
+set channel_density 70
+# the same for the east strip beside the tables, empty to take channel_density; 55% since its pin edge is full
+# (run r29)
+set east_strip_density 55
 # demand over capacity that routability-driven placement aims at
 set routability_target 0.9
 set signal_layers M2-M7
@@ -176,7 +183,9 @@ set clock_cluster_diameter {}
 set area_per_power 2
 # price of period in area (percent of area for 1% of period); empty keeps the default
 set area_per_period {}
-set hold_margin 2.6
+# Hold margin from the layout's own extraction (make hold-margin): 4.6 ps on the placement of release 1.8's
+# candidate (run r31); release 1.10's layout, built with it, derives 3.2 ps (run r33).
+set hold_margin 4.6
 set cts_hold_repair 1
 # After global routing only the ends that miss the margin are repaired: the clock-tree stage has already given
 # every end the margin on the placement's estimate (run r12).
@@ -190,12 +199,14 @@ set macro_clock_slew 50
 # which stays as released (release 1.2), though its count-bank write gates then stay put (run r16)
 set macro_clock_upsize 0
 # skew of the registers (ps, latest arrival on the placement's estimate) that the moves may widen the tree to;
-# empty for no bound, as in the released layouts
-set macro_clock_skew {}
+# empty for no bound, as in the derivative
+set macro_clock_skew 40
 # Lead (ps) of the macro pins' mean clock arrival over the registers' mean on the placement's estimate, for macro
 # clock gates on a tree of their own (flow/macro_tree.tcl) in place of the moves above; empty for none, as in the
-# released layouts
-set macro_clock_tree {}
+# grade, the derivative and the compact outline. With the 34 macro clock gates in the register tree's lowest
+# clustering, the tree builder gave 146 clock gates a BUFx2 each (1,232 buffers); kept off it, the register tree
+# takes 1,077, and the macros' inputs 356 hold cells (run r33).
+set macro_clock_tree 60
 # the cell that delays the register tree's root for that lead, and the most such cells
 set macro_clock_delay_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_most_delays 4

@@ -46,3 +46,7 @@ set hold_margin 4.3
 # table since the strip is wider; the box under count bank 4 stays.
 set spare_keepouts {96.0 2.16 104.0 11.2}
 set spare_keepouts_context {-1.0 -1.0 4.0 1.0}
+
+# The grade's release 1.8 layout was built without the macro clock gates' own tree, which the 1.0 GHz block takes
+# since release 1.10; the grade keeps its layout byte for byte.
+set macro_clock_tree {}

@@ -47,3 +47,10 @@ set spare_keepouts_context {-1.0 -1.0 4.0 1.0}
 
 # ECO
 set eco_reference_extracted 1
+
+# The compact outline's released layout (release 1.6) was built with the 1.0 GHz block's settings of that time,
+# which the block changed in release 1.10 (run r35); the outline keeps them and its layout byte for byte.
+set table_read_guide {}
+set east_strip_density {}
+set hold_margin 2.6
+set macro_clock_tree {}

@@ -38,3 +38,13 @@ set spare_keepouts {174.5 65.0 179.5 113.8}
 # The port delays hang on the register nearest the mean clock arrival of the extracted tree, as in sign-off, in
 # place of the one nearest it on the placement's estimate (run r19).
 set eco_reference_extracted 1
+
+# The derivative's released layout (release 1.4) was built with the 1.0 GHz block's settings of that time, which
+# the block changed in release 1.10 (run r35); the derivative keeps them and its layout byte for byte.
+set table_read_guide {}
+set scan_swap_keep_groups 0
+set channel_density 55
+set east_strip_density {}
+set hold_margin 2.6
+set macro_clock_skew {}
+set macro_clock_tree {}
