@@ -94,9 +94,10 @@ signoff-design: $(SIGNOFF_DESIGN)
 signoff-bench: $(SIGNOFF_DESIGN)
 	signoff run $(CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_BUILD)_bench
 
-# What CI runs on every landing: the 1.0 GHz block's sources, flow to placement and checks; the grade's lock,
-# constraints, flow to placement and read-modify-write distance; the derivative's bench, constraints and flow to
-# placement; the compact outline's lock, constraints, flow to placement, floorplan checks and equivalence. The four
+# What CI runs on every landing: the 1.0 GHz block's sources, flow to placement, checks and read-modify-write
+# distance; the grade's lock, constraints, flow to placement and read-modify-write distance; the derivative's
+# bench, constraints and flow to placement; the compact outline's lock, constraints, flow to placement, floorplan
+# checks and equivalence. The four
 # build folders are apart, so the four runs go side by side, each into its own log under build/ci/, printed when
 # all have ended.
 CI_RUNS = ci-block GRADE=1100mhz:ci-grade DERIVATIVE=inflight16:ci-derivative OUTLINE=compact:ci-outline
@@ -110,7 +111,7 @@ ci:
 	[ $$failed -eq 0 ] || { echo "ci: a run failed"; exit 1; }
 
 ci-block: signoff-sources model-test placed floorplan-check floorplan-check-bad spare-report-placed spare-report-bad \
-  equiv-placed constraints-check constraints-check-bad signoff-early
+  equiv-placed constraints-check constraints-check-bad rmw-distance-placed signoff-early
 
 ci-grade: signoff-design placed constraints-check floorplan-check spare-report-placed equiv-placed rmw-distance-placed \
   signoff-early

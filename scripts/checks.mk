@@ -96,9 +96,9 @@ spare-report-bad:
 	  $(call check_expect_failure,$(CHECKS_BUILD)/spares/spare_report_keepout.log,spare report,tests/cases/spare_report_keepout)
 
 # Count banks' read-modify-write registers within 12 um of their bank's pin edge (doc/spec.rst, Compact outline).
-# The compact outline (release 1.6) and the 1.1 GHz grade (release 1.8) hold them there: the released layouts of
-# the 1.0 GHz block and the derivative were made while the scan swap dropped the registers from their guides
-# (flow/settings.tcl, scan_swap_keep_groups).
+# The compact outline (release 1.6), the 1.1 GHz grade (release 1.8) and the 1.0 GHz block (release 1.10) hold
+# them there: the derivative's released layout was made while the scan swap dropped the registers from their
+# guides (flow/settings.tcl, scan_swap_keep_groups).
 rmw_distance = $(PYTHON) scripts/rmw_distance.py --def $(1) --lef $(CHECK_LEFS) --settings $(FLOW_SETTINGS)
 RMW_BAD = tests/cases/rmw_distance_r23
 .PHONY: rmw-distance rmw-distance-placed rmw-distance-bad
@@ -119,7 +119,7 @@ rmw-distance-bad:
 	  --settings flow/settings.tcl flow/settings_compact.tcl > $(CHECKS_BUILD)/rmw/rmw_distance_bad.log; \
 	  $(call check_expect_failure,$(CHECKS_BUILD)/rmw/rmw_distance_bad.log,read-modify-write distance,$(RMW_BAD))
 
-RMW_CHECKS = $(if $(OUTLINE)$(GRADE),rmw-distance rmw-distance-bad)
+RMW_CHECKS = $(if $(DERIVATIVE),,rmw-distance rmw-distance-bad)
 
 # all of the project's own checks and their bad cases
 .PHONY: own-checks
