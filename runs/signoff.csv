@@ -4,19 +4,19 @@ armavir_rte,bench_ack_to_count_max_cycles,5
 armavir_rte,bench_last_ack_to_up_max_cycles,9
 armavir_rte,bench_seg_per_kcycle_4child,1000
 armavir_rte,bench_seg_per_kcycle_8child,500
-armavir_rte,cell_area_um2,9044.34
+armavir_rte,cell_area_um2,9044.18
 armavir_rte,core_area_um2,22865.1
 armavir_rte,die_area_um2,24201.6
 armavir_rte,excepted_endpoints,118
 armavir_rte,exceptions,11
-armavir_rte,hold_slack_ns,0.001281
+armavir_rte,hold_slack_ns,0.004074
 armavir_rte,max_delays_ns,8
 armavir_rte,period_ns,1
-armavir_rte,power_mw,109.32
-armavir_rte,setup_slack_ns,0.034872
+armavir_rte,power_mw,109.308
+armavir_rte,setup_slack_ns,0.040289
 armavir_rte,synth_cells,50185
 armavir_rte,timed_endpoints,66644
-armavir_rte,wire_length_um,539366
+armavir_rte,wire_length_um,535509
 armavir_rte_1100mhz,bench_ack_per_kcycle,4000
 armavir_rte_1100mhz,bench_ack_to_count_max_cycles,5
 armavir_rte_1100mhz,bench_last_ack_to_up_max_cycles,9
