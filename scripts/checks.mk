@@ -169,6 +169,23 @@ port-slack: $(FLOW_BUILD)/final/final.def
 	  grep -q '^port slack' $(CHECKS_BUILD)/ports/$$corner.log || { tail -5 $(CHECKS_BUILD)/ports/$$corner.log; exit 1; }; \
 	  grep '^port slack' $(CHECKS_BUILD)/ports/$$corner.log; done
 
+# Clock figures for the integration notes at SS and FF, on the final layout with the parasitics of the last whole
+# sign-off: the registers' and macro clock pins' insertion delay, the macros' lead, the clock port's load and the
+# setup slack at the macro clock gates' enables; a report, so not part of own-checks
+.PHONY: macro-clock
+macro-clock: $(FLOW_BUILD)/final/final.def
+	@mkdir -p $(CHECKS_BUILD)/macro_clock
+	@for corner in slow fast; do \
+	  spef=$(PORT_SLACK_SPEF)/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	  [ -s $$spef ] || { echo "macro clock: no $$spef; run make signoff first"; exit 1; }; \
+	  CHECK_CORNER=$$corner CHECK_DEF=$(FLOW_BUILD)/final/final.def CHECK_SPEF=$$spef CHECK_SDC=$(FLOW_FUNC_SDC) \
+	    openroad -exit -no_init scripts/macro_clock.tcl > $(CHECKS_BUILD)/macro_clock/$$corner.log 2>&1 & \
+	done; wait
+	@for corner in slow fast; do \
+	  [ $$(grep -c '^macro clock' $(CHECKS_BUILD)/macro_clock/$$corner.log) -eq 5 ] \
+	    || { tail -5 $(CHECKS_BUILD)/macro_clock/$$corner.log; echo "macro clock $$corner: incomplete"; exit 1; }; \
+	  grep '^macro clock' $(CHECKS_BUILD)/macro_clock/$$corner.log; done
+
 # Hold-repair cells of the final layout by path class and by the stage that put them in, and, with
 # CENSUS_POWER=build/signoff/.../power/instances.tsv, the standard-cell power split; a report, not a check
 CENSUS_POWER ?=
