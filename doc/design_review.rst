@@ -264,3 +264,8 @@ that shows it closed; the runs are under ``runs/``.
      - low
      - With release 1.8's spare keep-out between count banks 1 and 2, bank 1's guide carried an edge over in 1 of the 32 probes on c2's placement and in none of the three layouts. The edges that remain move with the tree: count-bank channels, the band and the context table's pin edge.
      - The probes' congestion reports (run r33)
+   * - RR-23
+     - Release 1.9's acceptance rule asked a new block layout for no global-route overflow at the stage, a row that the released layout itself did not meet (1 track over at the stage and 1 after repair). The rule therefore kept release 1.2's layout against run r33's d3, which was equal or better in every other row: setup +40.3 against +34.9 ps, hold at FF +4.1 against +1.3 ps, the flops 22.7 against 42.9 ps apart, 519 against 686 hold-repair cells, no read-modify-write register beyond 12 um against 891, and the global route 1 / 0 / 2 against 1 / 1 / 2 tracks (stage, after repair, route stage); only its standard-cell power, 12.97 against 12.95 mW, lay 0.02 mW above, inside the 0.1 mW by which placements scatter and under the 13.2 mW target.
+     - medium
+     - A new layout is now judged against the released one row by row: it must meet every target that the released layout meets, and be no worse than the released layout in a row that it misses, so that a layout that is better on an open row is not held back by that row. Under that rule d3 is release 1.10's 1.0 GHz layout; its settings are in ``flow/settings.tcl``, and a clean clone rebuilds it with d3's figures. The global-route row stays in ``signoff/pending``, narrowed to the new layout's 1 / 0 / 2.
+     - The clean-clone build and ``make signoff SIGNOFF_FLAGS=--record`` (SIGNOFF PASS figures equal to d3's), the release runs of all four configurations and the drill's sign-off on the new layout (run r35)

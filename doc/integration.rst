@@ -8,9 +8,9 @@ on the south edge and returns cumulative acks to the engine on the west edge. Cl
 on the north edge. Ports, packets and registers are in :doc:`interface`, the design and its budgets in
 :doc:`spec`, and the floorplan in :doc:`floorplan`.
 
-Every figure below names the run that gave it. Run r14 is the whole sign-off of the closing layout of
-release 1.2 (``runs/r14_release_1_2.rst``). Figures that rest on the typical-only macro views are marked as
-estimates.
+Every figure below names the run that gave it. Run r35 is the whole sign-off of the 1.0 GHz block's layout
+of release 1.10 (``runs/r35_release_1_10.rst``); run r14 was that of release 1.2's layout, which it replaces.
+Figures that rest on the typical-only macro views are marked as estimates.
 
 Neighbours and pins
 -------------------
@@ -56,61 +56,90 @@ Clock
 -----
 
 There is one clock, ``clk``, at 1 GHz in normal operation and 100 MHz in scan test. Its pin is on the north
-edge. The block's tree is balanced from that pin to every register and macro clock pin. The port budgets
-count from the mean clock arrival at the block's registers, so for tree balancing the chip should treat the
-``clk`` pin as a sink whose insertion delay is that mean.
+edge. The block's register tree is balanced from that pin to every register, and the macro clock pins have a
+tree of their own from the same pin, built to lead the registers (below). The port budgets count from the mean
+clock arrival at the block's registers, so for tree balancing the chip should treat the ``clk`` pin as a sink
+whose insertion delay is that mean.
 
-Clock tree of run r14 at the registers on port paths (3,589 of them), func mode, in ps. The shift mode uses
-the same tree and gives the same figures. Source: the project's skew check on run r14
+Clock tree of run r35 at the registers on port paths (3,589 of them), func mode, in ps. The shift mode uses
+the same tree and gives the same figures. Source: the project's skew check on run r35
 (``build/checks/skew/func_*.rpt`` and ``shift_*.rpt`` of ``make clock-skew``).
 
 ==========================================  ======  ======  ======
 Figure                                      SS      TT      FF
 ==========================================  ======  ======  ======
-insertion delay, earliest port register     220.5   158.2   122.4
-insertion delay, latest port register       262.2   187.8   146.2
-insertion delay, mean of port registers     238.9   170.9   132.8
-skew between port registers                 41.7    29.6    23.8
-port register farthest from the flop mean   28.2    19.9    15.2
-skew over all 12,494 flops (52 spares)      42.9    30.9    24.8
-mean insertion delay, the 18 macros         219.5   157.7   123.0
-worst transition at a clock tree pin        56.9    44.1    39.9
+insertion delay, earliest port register     273.9   195.7   152.4
+insertion delay, latest port register       291.1   210.2   165.4
+insertion delay, mean of port registers     282.6   203.3   159.3
+skew between port registers                 17.2    14.5    13.0
+port register farthest from the flop mean   10.5    7.7     6.6
+skew over all 12,495 flops (53 spares)      22.7    18.4    18.3
+mean insertion delay, the 18 macros         219.4   159.1   125.3
+worst transition at a clock tree pin        60.1    49.4    45.3
 ==========================================  ======  ======  ======
 
 The macros are clocked ahead of the registers on purpose (:doc:`spec`, section Clocking). Sign-off's
-timing run on the same layout (``report.json`` of run r14) puts the clock arrival that the budgets count
-from at 232.8, 167.3 and 130.7 ps at SS, TT and FF. The constraints
+timing run on the same layout (``report.json`` of run r35) puts the clock arrival that the budgets count
+from at 279.1, 201.7 and 158.6 ps at SS, TT and FF. The constraints
 hold every pin of the tree to a transition of 65 ps in both modes (``set_max_transition -clock_path``), and
-sign-off's bar is 60 ps at the clock pins at TT, where run r14 has 36.0 ps. These figures assume ``clk``
-driven by a ``BUFx4_ASAP7_75t_L``, like every input, and a slower edge at the pin adds to the insertion
-delay.
+sign-off's bar is 60 ps at the clock pins at TT, where run r35 has 37.7 ps. The worst pin at SS is the input
+of the macro tree's root buffer, at 60.1 ps. These figures assume ``clk`` driven by a ``BUFx4_ASAP7_75t_L``,
+like every input, and a slower edge at the pin adds to the insertion delay.
+
+Macro clock tree
+~~~~~~~~~~~~~~~~
+
+Since release 1.10 the 34 macro clock pins (two for each register file, one for each table) hang behind
+their 34 clock gates on a tree of their own, and the register tree's root starts behind two BUFx12f delay
+cells, so that the macro pins are clocked a set time ahead of the registers (:doc:`spec`, section Clocking).
+Figures of run r35's layout with sign-off's parasitics, in ps (``make macro-clock``, a timer session at each
+corner):
+
+==========================================  ================  ================
+Figure                                      SS                FF
+==========================================  ================  ================
+registers (12,495), insertion min / mean    268.7 / 279.1     150.3 / 158.6
+registers, insertion max                    289.1             168.6
+macro clock pins (34), min / mean           205.4 / 219.6     116.8 / 125.7
+macro clock pins, max                       230.1             133.0
+macros' lead, mean to mean                  59.5              32.9
+clock port load, pins / wire (fF)           3.4-4.5 / 10.1    4.4-5.4 / 10.1
+worst setup slack at a macro gate's enable  +133.1            +514.0
+==========================================  ================  ================
+
+The clock port has two loads, the BUFx12f at the root of each tree (``clock_root_delay9448`` and
+``macro_clock_root``), about 72 um below the pin near the core's middle, so the chip's clock net sees some
+14.5 fF at SS (pins and wire). The Liberty models carry it: 14.46 fF at SS and 15.37 fF at FF on ``clk``,
+where release 1.2's layout, with one root, had 10.10 fF at SS. A macro clock gate's enable is launched by a register on the
+register tree and captured at a gate clocked about 60 ps earlier at SS, so those paths lose that time; the
+worst is the parent table's gate, from the I4 stage's ``i4_diff`` register, with +133.1 ps at SS. The macro
+clock pins spread over 24.7 ps at SS, and their inputs took 356 of the block's 519 hold-repair cells.
 
 Port budgets
 ------------
 
 Every interface meets its budget. The table gives the worst slack of each interface's port paths in run
-r14, func mode, in ps, with setup at SS and hold at FF, the worse of the two hold corners. Source:
-``make port-slack``, a timer session on the final layout with sign-off's parasitics of run r14 and
+r35, func mode, in ps, with setup at SS and hold at FF, the worse of the two hold corners. Source:
+``make port-slack``, a timer session on the final layout with sign-off's parasitics of run r35 and
 ``constraints/armavir_rte_func.sdc``, one search for the inputs and one for the outputs of each interface.
 
 =============  ========  ============  ===========  =============================================
 Interface      Budget    Setup, SS     Hold, FF     Worst setup path
 =============  ========  ============  ===========  =============================================
-west, in       400       +56.6         +9.0         ``up_ready`` to a retire clock gate
-west, out      400       +132.0        +54.5        reset synchronizer to ``up_valid``
-east, in       550       +72.4         +12.3        ``lane1_ready`` to a lane buffer clock gate
-east, out      550       +91.0         +45.7        reset synchronizer to ``lane1_valid``
-south, in      500       +156.2        +6.8         ``ack3_data[59]`` to an ack port register
-south, out     500       +81.9         +77.0        reset synchronizer to ``ack3_ready``
+west, in       400       +64.9         +6.4         ``up_ready`` to a retire clock gate
+west, out      400       +148.9        +54.6        reset synchronizer to ``up_valid``
+east, in       550       +70.5         +17.1        ``lane2_ready`` to a lane buffer clock gate
+east, out      550       +114.7        +47.8        reset synchronizer to ``lane2_valid``
+south, in      500       +129.3        +4.1         ``ack0_valid`` to an ack port clock gate
+south, out     500       +104.0        +82.4        reset synchronizer to ``ack1_ready``
 =============  ========  ============  ===========  =============================================
 
-Over the whole block, sign-off's timing in run r14 gives a worst setup slack of +34.9 ps at SS (the retire
-stage's oldest pointer into its run mask; a count bank's read into its read-modify-write registers, an
-estimate because it runs through a macro, follows at +39.2 ps) and a worst
-hold slack of +1.3 ps at FF in func mode. The hold repair works every end up to a margin of 2.6 ps beyond the constraints'
-uncertainty and OCV, so several port inputs end a few ps above the limit (``ack1_data`` +6.8 ps at FF);
-the constraints' 8 ps hold uncertainty is still behind them. The port registers sit within 28.2 ps of the
-flops' mean clock arrival at SS (the
+Over the whole block, sign-off's timing in run r35 gives a worst setup slack of +40.3 ps at SS (count bank
+3's macro read into its read-modify-write register ``a4_data[63]``, an estimate because it runs through a
+macro) and a worst hold slack of +4.1 ps at FF in func mode (``ack3_data[63]`` into an ack port register). The
+hold repair works every end up to a margin of 4.6 ps beyond the constraints' uncertainty and OCV, so several
+port inputs end a few ps above the limit; the constraints' 8 ps hold uncertainty is still behind them. The port
+registers sit within 10.5 ps of the flops' mean clock arrival at SS (the
 project's limit is 50 ps), so a neighbour that times its side against that mean sees every port register
 close to it.
 
@@ -137,7 +166,7 @@ every input                               no transfer, since every valid and rea
 ``rst_n`` drops them at once. A valid that is high when ``rst_n`` falls goes low without a transfer, so the
 neighbours should be reset together with the block. The constraints bound every path from ``rst_n`` at
 1,000 ps in func mode, the neighbour's budget included for a path to an output (met in sign-off's timing
-of run r14), and at 7,000 ps in the shift mode. There is no hold check on ``rst_n``.
+of run r35), and at 7,000 ps in the shift mode. There is no hold check on ``rst_n``.
 
 A reset disables every context, clears every count, flag and counter and sets TIMEOUT to 4096. The SRAMs are
 not reset, so the engine must configure each context again. It must also pick first sequence numbers far
@@ -148,12 +177,12 @@ Scan
 ----
 
 Every flop but the two synchronizer flops is a scan flop, stitched into 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. In run r14 the chains hold 12,440 flops, stitched after the clock tree in the order of
-its leaves. The 52 spare flops (:doc:`spec`, section Spare cells) are in no chain; a register that a
+``scan_out[i]``. In run r35 the chains hold 12,440 flops, stitched after the clock tree in the order of
+its leaves. The 53 spare flops (:doc:`spec`, section Spare cells) are in no chain; a register that a
 metal-only fix builds in one has no scan access. Chains 0 to 7 have 778 flops and chains 8 to 15
 have 777, and chains 8 to 15 invert the data once on the way, so their bits come out inverted. Loading a
 pattern therefore takes 778 shift cycles, 7.78 us at 100 MHz. Source: ``scripts/scan_chains.py`` on the
-routed netlist of run r14 (the chain table that ``make scan-shift`` writes). The scan shift check on that
+routed netlist of run r35 (the chain table that ``make scan-shift`` writes). The scan shift check on that
 netlist shifts 1,560 cycles and compares 12,520 bits, every bit that has passed through a whole chain
 (16 x 1,560 less the 12,440 flops).
 
@@ -167,16 +196,16 @@ cycle, every functional port. The minimum delays are 0, so hold is checked at ev
 derivation is in :doc:`spec`, section "Port budgets".
 
 ====================================  ==========  ==========  ==========
-Figure, shift mode, run r14            SS          TT          FF
+Figure, shift mode, run r35            SS          TT          FF
 ====================================  ==========  ==========  ==========
-setup slack, worst endpoint            +3,597 ps   +3,720 ps   +3,791 ps
-hold slack, worst endpoint             +17.3 ps    +9.1 ps     +1.3 ps
+setup slack, worst endpoint            +3,588 ps   +3,713 ps   +3,785 ps
+hold slack, worst endpoint             +18.4 ps    +10.6 ps    +4.1 ps
 ====================================  ==========  ==========  ==========
 
-Source: sign-off's timing in run r14 (``report.json``). The scan inputs reach the first flop of each chain
+Source: sign-off's timing in run r35 (``report.json``). The scan inputs reach the first flop of each chain
 through a delay cell, because through a plain buffer that path missed hold by up to 19 ps
 (``runs/r08_shift_mode.rst``): in place of the port buffer where the first flop is near, and beside the
-first flop, behind the port buffer, where it is far (7 of the 16 chains in run r14).
+first flop, behind the port buffer, where it is far (6 of the 16 chains in run r35).
 
 Power
 -----
@@ -185,17 +214,17 @@ The supply pins are the block's M9 straps, VDD and VSS alternating, running the 
 (:doc:`floorplan`, table "Supply pins"). The drop figures below assume that the chip feeds every strap.
 
 =================================  ===============================================
-Figure, run r14                    Value
+Figure, run r35                    Value
 =================================  ===============================================
 power on the workload, TT          109.3 mW (estimate)
-of which macros                    96.4 mW, 52.0 of it the full-load allowance
-standard cells                     12.95 mW, 3.78 of it the clock tree
+of which macros                    96.3 mW, 52.0 of it the full-load allowance
+standard cells                     12.97 mW, 3.74 of it the clock tree
 static drop, VDD                   0.97% (6.81 mV), at child bank 4
 static drop, VSS                   0.92% (6.44 mV), at child bank 3
 limit, each rail                   2% of the supply
 =================================  ===============================================
 
-Both figures come from sign-off's power and IR checks in run r14. The power is an estimate because the
+Both figures come from sign-off's power and IR checks in run r35. The power is an estimate because the
 macro views are typical only. The drop is the block's own, fed at all of its M9 straps. The chip adds its
 own grid, bump and package drop on top, so the block's share of the chip's 2% is still to be agreed.
 
@@ -234,11 +263,10 @@ Hand-off views
      - ``armavir_rte_func.sdc``, ``armavir_rte_shift.sdc``
      - copies of ``constraints/``
 
-Against the routed layout at SS (``make views-ports``, run r14), the SS model's setup and hold figures agree
-within 13.9 ps at each interface's worst pin (``ack3_data[46]`` setup, the model 13.9 ps optimistic; every
-other interface within 4.3 ps), and within 16.7 ps at every input pin (``in_valid`` hold). Its
-clock-to-output arcs carry no derate, since the chip's timer applies its own; with the 5% derates put on
-them they lie within 5.7 ps of the layout's at every output. The timing models cover the func mode only. The constraints set the port budgets with ``at_mean_arrival``
+Against the routed layout at SS (``make views-ports``, run r35), the SS model's setup and hold figures agree
+within 0.7 ps at each interface's worst pin (``lane2_ready`` setup), and within 15.4 ps at every input pin
+(``in_valid`` hold). Its clock-to-output arcs carry no derate, since the chip's timer applies its own; with the
+5% derates put on them they lie within 5.8 ps of the layout's at every output (``lane1_valid``). The timing models cover the func mode only. The constraints set the port budgets with ``at_mean_arrival``
 from the sign-off helper (``/opt/signoff/sdc.tcl``), which the chip's timer needs as well, or the budgets
 must be restated against the clock with the block's mean insertion delay added.
 
@@ -251,7 +279,7 @@ The grade ``armavir_rte_1100mhz`` has the pins, outline, macro places and abstra
 views come from ``make views GRADE=1100mhz`` into ``build/armavir_rte_1100mhz/views/``, named
 ``armavir_rte_1100mhz*``, and its Liberty models are committed as ``views/armavir_rte_1100mhz_SS.lib``,
 ``_TT.lib`` and ``_FF.lib``. The cell in them is still ``armavir_rte``. Every figure below is from run r31
-(``runs/r31_table_read_guide.rst``), the grade's release 1.8 layout, beside run r14 of the 1.0 GHz block.
+(``runs/r31_table_read_guide.rst``), the grade's release 1.8 layout, beside run r35 of the 1.0 GHz block.
 
 =============  ====================  ====================  =============================================
 Interface      Budget, 1.0 / 1.1     Setup, SS / hold, FF  Worst setup path, grade
@@ -268,7 +296,7 @@ Every interface of the grade meets its budget. The table gives the worst slack o
 paths in ps, setup at SS and hold at FF, from ``make port-slack GRADE=1100mhz`` on the grade's layout with
 sign-off's parasitics of run r31. Over the whole grade, sign-off gives +57.6 ps of setup at SS (count bank
 7's macro read into its ``miss_count`` registers) and +3.5 ps of hold at FF (``in_data[119]`` into an ingress
-register), so its highest clock at SS is 1.174 GHz, against 1.036 GHz for the 1.0 GHz block
+register), so its highest clock at SS is 1.174 GHz, against 1.042 GHz for the 1.0 GHz block
 (``runs/r31_table_read_guide.rst``). Against the routed layout at SS (``make views-ports GRADE=1100mhz``), its SS
 model agrees within 1.0 ps at each interface's worst setup and hold pin and within 14.6 ps at every input pin
 (``in_valid`` hold); its clock-to-output arcs, with the constraints' derates put on them, lie within 2.4 ps of the
@@ -277,12 +305,12 @@ layout's at every output.
 ==========================================  ===============  ===============  ===============
 Clock tree, func mode, ps                   SS, 1.0 / 1.1    TT, 1.0 / 1.1    FF, 1.0 / 1.1
 ==========================================  ===============  ===============  ===============
-insertion delay, mean of port registers     238.9 / 255.1    170.9 / 183.1    132.8 / 142.6
-skew between port registers                 41.7 / 38.0      29.6 / 24.1      23.8 / 19.6
-port register farthest from the flop mean   28.2 / 19.2      19.9 / 12.1      15.2 / 10.7
-skew over all 12,494 flops (52 spares)      42.9 / 38.0      30.9 / 25.5      24.8 / 22.0
-mean insertion delay, the 18 macros         219.5 / 222.5    157.7 / 160.3    123.0 / 125.4
-worst transition at a clock tree pin        56.9 / 59.7      44.1 / 45.1      39.9 / 40.5
+insertion delay, mean of port registers     282.6 / 255.1    203.3 / 183.1    159.3 / 142.6
+skew between port registers                 17.2 / 38.0      14.5 / 24.1      13.0 / 19.6
+port register farthest from the flop mean   10.5 / 19.2      7.7 / 12.1       6.6 / 10.7
+skew over all flops (spares included)       22.7 / 38.0      18.4 / 25.5      18.3 / 22.0
+mean insertion delay, the 18 macros         219.4 / 222.5    159.1 / 160.3    125.3 / 125.4
+worst transition at a clock tree pin        60.1 / 59.7      49.4 / 45.1      45.3 / 40.5
 ==========================================  ===============  ===============  ===============
 
 Source: the project's skew check (``make clock-skew GRADE=1100mhz``). The grade's macro clock step is bounded
@@ -292,12 +320,12 @@ puts the clock arrival that the budgets count from at 252.4, 181.6 and 142.0 ps 
 at the clock pins at 35.4 ps at TT.
 
 ==========================================  ==========================  ==========================
-Power and drop, TT                          1.0 GHz (r14)               1.1 GHz grade (r31)
+Power and drop, TT                          1.0 GHz (r35)               1.1 GHz grade (r31)
 ==========================================  ==========================  ==========================
 power on the workload (estimate)            109.3 mW                    120.2 mW
-of which macros                             96.4 mW (52.0 allowance)    105.7 mW (57.2 allowance)
-standard cells                              12.95 mW                    14.49 mW
-of which clock tree / leakage               3.78 / 0.09 mW              4.11 / 0.10 mW
+of which macros                             96.3 mW (52.0 allowance)    105.7 mW (57.2 allowance)
+standard cells                              12.97 mW                    14.49 mW
+of which clock tree / leakage               3.74 / 0.10 mW              4.11 / 0.10 mW
 static drop, VDD                            0.97% (6.81 mV)             1.07% (7.49 mV)
 static drop, VSS                            0.92% (6.44 mV)             1.02% (7.11 mV)
 ==========================================  ==========================  ==========================
@@ -312,7 +340,7 @@ The derivative ``armavir_rte_inflight16`` keeps 16 segments in flight per contex
 Derivative inflight16). Its ports, packets, registers, clock, modes and port budgets are the 1.0 GHz block's,
 and so are its pin edges, layers and pin order. Its outline is larger, so it needs a place of its own in the
 chip's floorplan and its own abstract view, ``views/armavir_rte_inflight16.lef``. Every figure below is from
-run r20 (``runs/r20_inflight16_signoff.rst``), beside run r14 of the 1.0 GHz block.
+run r20 (``runs/r20_inflight16_signoff.rst``), beside run r35 of the 1.0 GHz block.
 
 ==================  ==========================  ==========================
 Outline             1.0 GHz block               derivative
@@ -366,12 +394,12 @@ of the layout's at every output.
 ==========================================  ===============  ===============  ===============
 Clock tree, func mode, ps                   SS, 1.0 / der.   TT, 1.0 / der.   FF, 1.0 / der.
 ==========================================  ===============  ===============  ===============
-insertion delay, mean of port registers     238.9 / 250.7    170.9 / 181.2    132.8 / 142.4
-skew between port registers                 41.7 / 56.2      29.6 / 47.6      23.8 / 43.1
-port register farthest from the flop mean   28.2 / 28.4      19.9 / 24.6      15.2 / 22.7
-skew over all flops (spares included)       42.9 / 57.0      30.9 / 47.9      24.8 / 43.7
-mean insertion delay, the 18 macros         219.5 / 188.9    157.7 / 137.5    123.0 / 109.0
-worst transition at a clock tree pin        56.9 / 59.1      44.1 / 49.3      39.9 / 45.5
+insertion delay, mean of port registers     282.6 / 250.7    203.3 / 181.2    159.3 / 142.4
+skew between port registers                 17.2 / 56.2      14.5 / 47.6      13.0 / 43.1
+port register farthest from the flop mean   10.5 / 28.4      7.7 / 24.6       6.6 / 22.7
+skew over all flops (spares included)       22.7 / 57.0      18.4 / 47.9      18.3 / 43.7
+mean insertion delay, the 18 macros         219.4 / 188.9    159.1 / 137.5    125.3 / 109.0
+worst transition at a clock tree pin        60.1 / 59.1      49.4 / 49.3      45.3 / 45.5
 ==========================================  ===============  ===============  ===============
 
 Source: the project's skew check on the derivative's layout (``make clock-skew DERIVATIVE=inflight16``),
@@ -381,12 +409,12 @@ clock arrival at SS and the slew at the clock pins at 36.0 ps at TT. The derivat
 with the driver upsizing of the 1.1 GHz grade (:doc:`spec`, section Clocking).
 
 ==========================================  ==========================  ==========================
-Power and drop, TT                          1.0 GHz (r14)               derivative (r20)
+Power and drop, TT                          1.0 GHz (r35)               derivative (r20)
 ==========================================  ==========================  ==========================
 power on the workload (estimate)            109.3 mW                    109.8 mW
-of which macros                             96.4 mW (52.0 allowance)    96.4 mW (52.0 allowance)
-standard cells                              12.95 mW                    13.41 mW
-of which clock tree / leakage               3.78 / 0.09 mW              4.00 / 0.12 mW
+of which macros                             96.3 mW (52.0 allowance)    96.4 mW (52.0 allowance)
+standard cells                              12.97 mW                    13.41 mW
+of which clock tree / leakage               3.74 / 0.10 mW              4.00 / 0.12 mW
 static drop, VDD                            0.97% (6.81 mV)             1.02% (7.12 mV)
 static drop, VSS                            0.92% (6.44 mV)             0.91% (6.39 mV)
 ==========================================  ==========================  ==========================
@@ -407,7 +435,7 @@ outline). Its ports, packets, registers, clock, modes, port budgets, pin edges, 
 1.0 GHz block's, and its cell in the views is ``armavir_rte`` too, so a chip holds one of the two. Its outline is
 smaller, so its pins stand at places of their own and it has its own abstract view,
 ``views/armavir_rte_compact.lef``. Every figure below is from run r27 (``runs/r27_compact_signoff.rst``), beside
-run r14 of the 1.0 GHz block. The pins stand where release 1.5 put them.
+run r35 of the 1.0 GHz block. The pins stand where release 1.5 put them.
 
 ==================  ==========================  ==========================
 Outline             1.0 GHz block               compact
@@ -461,27 +489,27 @@ within 5.5 ps of the layout's at every output.
 ==========================================  ===============  ===============  ===============
 Clock tree, func mode, ps                   SS, 1.0 / cmp.   TT, 1.0 / cmp.   FF, 1.0 / cmp.
 ==========================================  ===============  ===============  ===============
-insertion delay, mean of port registers     238.9 / 244.5    170.9 / 176.7    132.8 / 138.9
-skew between port registers                 41.7 / 32.7      29.6 / 24.2      23.8 / 22.1
-port register farthest from the flop mean   28.2 / 17.6      19.9 / 12.8      15.2 / 12.6
-skew over all flops (spares included)       42.9 / 37.6      30.9 / 28.4      24.8 / 25.7
-mean insertion delay, the 18 macros         219.5 / 201.4    157.7 / 145.8    123.0 / 114.7
-worst transition at a clock tree pin        56.9 / 60.6      44.1 / 48.6      39.9 / 45.3
+insertion delay, mean of port registers     282.6 / 244.5    203.3 / 176.7    159.3 / 138.9
+skew between port registers                 17.2 / 32.7      14.5 / 24.2      13.0 / 22.1
+port register farthest from the flop mean   10.5 / 17.6      7.7 / 12.8       6.6 / 12.6
+skew over all flops (spares included)       22.7 / 37.6      18.4 / 28.4      18.3 / 25.7
+mean insertion delay, the 18 macros         219.4 / 201.4    159.1 / 145.8    125.3 / 114.7
+worst transition at a clock tree pin        60.1 / 60.6      49.4 / 48.6      45.3 / 45.3
 ==========================================  ===============  ===============  ===============
 
 Source: the project's skew check on the compact layout (``make clock-skew OUTLINE=compact``), 12,494 flops of
 which 3,589 are on port paths. Sign-off puts the port registers within 16.9 ps of the mean clock arrival at SS
 and the slew at the clock pins at 36.8 ps at TT. The compact tree uses the macro clock advance with driver
 upsizing, bounded so that the flops stay within 40 ps of each other on the placement's estimate, so its macros
-are clocked 40.3 ps ahead of the flops' mean at SS, against 14.5 ps in the 1.0 GHz block.
+are clocked 40.3 ps ahead of the flops' mean at SS, against 61.2 ps in the 1.0 GHz block on its macro tree.
 
 ==========================================  ==========================  ==========================
-Power and drop, TT                          1.0 GHz (r14)               compact (r27)
+Power and drop, TT                          1.0 GHz (r35)               compact (r27)
 ==========================================  ==========================  ==========================
 power on the workload (estimate)            109.3 mW                    109.2 mW
-of which macros                             96.4 mW (52.0 allowance)    96.4 mW (52.0 allowance)
-standard cells                              12.95 mW                    12.80 mW
-of which clock tree / leakage               3.78 / 0.09 mW              3.64 / 0.11 mW
+of which macros                             96.3 mW (52.0 allowance)    96.4 mW (52.0 allowance)
+standard cells                              12.97 mW                    12.80 mW
+of which clock tree / leakage               3.74 / 0.10 mW              3.64 / 0.11 mW
 static drop, VDD                            0.97% (6.81 mV)             0.92% (6.43 mV)
 static drop, VSS                            0.92% (6.44 mV)             0.93% (6.48 mV)
 ==========================================  ==========================  ==========================
@@ -504,14 +532,15 @@ Known limits
   child fail silently. TIMEOUT is 4096 cycles after reset.
 * The ack latency bound of 6 cycles holds only when a bank's acks do not compete with issue writes in every
   cycle (:doc:`interface`, section "Requests that meet").
-* Global routing of the closing layout ends with one gcell edge one track over the capacity it may use,
-  with physical tracks free; detailed routing is clean. The tight places are the context table's east pin
-  edge, the strip under the count banks beside the grid's M5 strap at x = 99.8 um and, in release 1.2, the
-  pin edge of child bank 5 (``runs/r12_hold_and_clock_power.rst``, section Global route; usage per layer in
-  ``runs/r14_release_1_2.rst``). A change ahead of global routing should be judged there first.
-* The block carries 676 spare cells in 52 clusters for metal-only fixes (:doc:`spec`, section Spare cells;
+* The global route of the released layout ends with one gcell edge one track over the capacity it may use at
+  the stage, with physical tracks free, on the context table's pin edge, and clean after the stage's repair;
+  detailed routing is clean (``runs/r35_release_1_10.rst``). The placement is at the edge of routing
+  capacity: of 32 probes of the clock tree step on it, 17 ended one or two tracks over at the stage, at 18
+  places (``runs/r33_macro_clock_tree.rst``). A change ahead of global routing should be judged there first.
+* The block carries 689 spare cells in 53 clusters for metal-only fixes (:doc:`spec`, section Spare cells;
   ``eco/README.rst``); a fix made with them leaves the base layers and the clock tree as they are, and a
-  register built in a spare flop has no scan access.
+  register built in a spare flop has no scan access. Three spare flops sit on the ungated clock (clusters
+  c12, c49 and c51).
 * The GDS has empty SRAM cells, so the chip must merge the macro layouts from wherever it takes them.
 
 Metal-only ECO
@@ -520,15 +549,16 @@ Metal-only ECO
 A fault found after the base masks are made can be mended in metal alone with the spare cells that the
 release carries (:doc:`spec`, section Spare cells). Such a fix rewires spares that already sit in the layout,
 so the cells, their places, the ports and the clock tree stay as released, and only M1 to M3 and their vias
-change. The project's ECO drill is the worked example below. Its record is run r15, "r15: metal-only ECO
-drill on the release 1.2 layout" (``runs/r15_eco_drill.rst``), on the layout of run r14. The drill's change
+change. The project's ECO drill is the worked example below. It was first made on release 1.2's layout (run
+r15, ``runs/r15_eco_drill.rst``) and written anew for release 1.10's (run r35, ``runs/r35_release_1_10.rst``,
+section "The metal-only ECO drill on the new layout"); the figures below are run r35's. The drill's change
 makes TIMEOUT 8,192 after reset in place of 4,096, and adds a sticky register ``timeout_seen``, set when the
 window timeout fires and cleared only by reset, which status item 5 reads at bit [16].
 
 1. Write the RTL change as a patch under ``eco/`` (the drill's is ``eco/drill.patch``). The released RTL and
    scripts are left as they are. ``make eco-drill`` copies ``rtl/`` to ``build/eco_drill/src/``, applies the
    patch there, points ``build/eco_drill/design.json`` at the copy and synthesizes it. That netlist is only
-   the reference for the equivalence check (50,626 cells in r15 against 50,185 for the release), and the
+   the reference for the equivalence check (50,626 cells against 50,185 for the release), and the
    layout gains none of its cells.
 
 2. Write the change list against the routed netlist of the release (``build/armavir_rte/final/final.v``),
@@ -538,28 +568,33 @@ window timeout fires and cleared only by reset, which status item 5 reads at bit
    TIMEOUT reset to 0 reads::
 
        layers M2-M3
-       use spare_c20_nor2_0
+       use spare_c30_nor2_0
        net drill_ts12_d
-       connect spare_c20_nor2_0 A _029024_
-       connect spare_c20_nor2_0 B net3515
-       connect spare_c20_nor2_0 Y drill_ts12_d
+       connect spare_c30_nor2_0 A _029024_
+       connect spare_c30_nor2_0 B net3728
+       connect spare_c30_nor2_0 Y drill_ts12_d
        connect u_ingress.timeout_setting[12]$_SDFFE_PP1P_ D drill_ts12_d
 
    Take each spare from the nearest usable cluster that still has a free cell of the kind needed.
    ``make spare-report`` lists the clusters with their places and free cells
    (``build/checks/spares/spare_report.rpt``), and ``build/armavir_rte/cts/spare_clocks.txt`` gives the
-   clock leaf of each spare flop, which must match the clock of the new register. The drill puts eight spares into service, two NOR2, an inverter and the
-   flop in cluster c20 and an inverter, two NOR2 and the OA21 of the read path in c21. Note that the spare
-   flop (``SDFHx1``) has only QN, so it holds the complement of the register.
+   clock leaf of each spare flop, which must match the clock of the new register. The drill puts ten spares
+   into service: two NOR2 and an inverter for the TIMEOUT bits in cluster c30, the flop of c12 (one of the
+   three on the ungated clock), the buffer of c35 that takes the timeout beside its own wiring, an inverter,
+   two NOR2 and the OA21 of the next state and read path in c22, and the buffer of c20 that takes the item 5
+   select. Keep a register's next-state loop beside its flop: the first list that routed on M1 to M3 ran its
+   loop through three clusters, 265 um of wire, and missed setup by 39.7 ps. Note that the spare flop
+   (``SDFHx1``) has only QN, so it holds the complement of the register.
 
    The nets of the routed netlist carry generated names, so each one is found by tracing from a named
    register through the repair buffers. A reset must be traced back to its reset-tree register. The drill's
-   reset is ``net3515``, which leads through three buffers, an inverter and a buffer to the QN of
-   ``u_reset_tree.rst[0]`` (the segment reset) and feeds ``u_ingress`` and ``u_expander``. Branches of
+   resets are ``net3728`` and ``net8957``, branches that lead through buffers and an inverter to the QN of
+   ``u_reset_tree.rst[0]`` (the segment reset), which feeds ``u_ingress`` and ``u_expander``. Branches of
    ``u_reset_tree.rst[1]`` (the completion reset) must not be taken, although in r15 one of them was the
-   nearest reset net with wiring on M1 to M3. Tap each net where its own wiring runs on M1 to M3, because
-   the router joins a new pin to the nearest wire of its net on any layer. In r15 a branch of the timeout
-   climbed to an M6 wire through M4 and M5 until the list took a cluster beside the signal's M3 wiring.
+   nearest reset net with wiring on M1 to M3. Tap each net where its own wiring runs on M1 to M3, and expect
+   trials: the router joins a new pin to its net along the net's global route on any layer, and in run r35
+   four lists whose taps lay 2.9 to 8.3 um from the net's own M2 or M3 wiring were joined through M4 or above,
+   which the frozen check refuses.
 
    Only spares may be used. The stage refuses the whole list, before anything changes, when it puts a cell
    that is not a spare into service, drives a net from a cell that is not a spare, or needs a cell that the
@@ -576,8 +611,8 @@ window timeout fires and cleared only by reset, which status item 5 reads at bit
    byte. ``flow/eco_drill_finish.tcl`` checks the spliced layout (router DRC, wiring and supplies) and writes
    ``drill.odb``, ``drill.def``, ``drill.v`` and ``drill.spef`` with a timing summary, and the DEF is then
    streamed to ``drill.gds``, all in ``build/eco_drill/layout/``. The stage stops if any cell, fill and taps
-   included, has changed its master, place or orientation. In r15 the stage took 31.5 s from the released
-   database to the GDS, and ``make eco-drill`` as a whole 94 s, 60 of them in the synthesis.
+   included, has changed its master, place or orientation. In r35 the stage took 43.9 s from the released
+   database to the GDS (31.5 s in r15).
 
 4. Sign off the drill with its own configuration::
 
@@ -585,7 +620,7 @@ window timeout fires and cleared only by reset, which status item 5 reads at bit
 
    Its ``[frozen]`` table compares the layout with the released final DEF. It keeps the ports, base layers,
    pins, pin order, outline and clock tree, and the layers V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9.
-   The expected verdict is SIGNOFF PARTIAL with nothing failed (22 passed in r15). The function group is
+   The expected verdict is SIGNOFF PARTIAL with nothing failed (22 passed in r15 and r35). The function group is
    left out because the locked bench checks the released behavior, and the patched TIMEOUT reset value and
    status bit differ from it on purpose.
 
@@ -597,32 +632,32 @@ window timeout fires and cleared only by reset, which status item 5 reads at bit
 
 5. Read the masks off ``build/eco_drill/layout/layout_diff.txt``, which the stage writes with
    ``scripts/layout_diff.py`` against the released DEF. It gives the cells added, removed, moved or of
-   another master (none of 131,121 in r15), the new nets and those with other pins (8 and 9), and the wire
+   another master (none of 129,174 in r35), the new nets and those with other pins (10 and 13), and the wire
    pieces and vias added and removed on each layer. The vias are listed under the kit's names, VIA12 for V1
    and VIA23 for V2. A layer that is not listed is unchanged, and sign-off's frozen check confirms it.
 
    =============================  ============  ==============  ===============
-   Layer, run r15                 Pieces added  Pieces removed  Mask
+   Layer, run r35                 Pieces added  Pieces removed  Mask
    =============================  ============  ==============  ===============
-   M1                             23            16              new
-   V1                             23            16              new
-   M2                             219           31              new
-   V2                             133           9               new
-   M3                             71            8               new
+   M1                             26            17              new
+   V1                             26            17              new
+   M2                             427           29              new
+   V2                             264           7               new
+   M3                             137           6               new
    V3 to M9                       0             0               as released
    =============================  ============  ==============  ===============
 
    A respin of the drill therefore needs five new masks (M1, V1, M2, V2 and M3). The base layers and the
    twelve metal and via layers above M3 keep their masks.
 
-The timing of the drill's layout is that of the release. On sign-off's extraction both give the same worst
-slacks in both modes at every corner. On the stage's own extraction (``summary.txt``) the paths through the
-spares' nets have +49.2 ps of setup at SS and +46.1 ps of hold at FF.
+The timing of the drill's layout is close to that of the release. On sign-off's extraction the worst setup at
+SS is +40.3 ps in both and the worst hold at FF +4.2 ps against +4.1 ps. On the stage's own extraction
+(``summary.txt``) the paths through the spares' nets have +33.0 ps of setup at SS and +58.2 ps of hold at FF.
 
 The procedure has its limits. A register built in a spare flop is in no scan chain and has no scan access,
 as ``timeout_seen`` is now, and the fix's record must say so. Spare flops are clocked like the registers
-around them, and on the release layout only two sit on the ungated clock, those of clusters c20 and c50.
-The drill takes the one in c20. After the drill clusters c20 and c21 are spent, so the spare report of the
-drill's layout finds 50 usable clusters and a register 29.75 um from the nearest, over the reach of 25 um.
-A next fix near them takes c12, c19 or c29. The bench does not cover a patched behavior, so the new function
-is checked only formally, by the rtl and equivalence checks.
+around them, and on the release 1.10 layout only three sit on the ungated clock, those of clusters c12, c49
+and c51. The drill takes the one in c12. After the drill clusters c12, c20, c22, c30 and c35 are no longer
+usable, so the spare report of the drill's layout finds 48 usable clusters and a register 28.57 um from the
+nearest, over the reach of 25 um. The bench does not cover a patched behavior, so the new function is checked
+only formally, by the rtl and equivalence checks.

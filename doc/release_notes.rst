@@ -4,10 +4,51 @@ Release notes
 Releases 1.0 to 1.2 of armavir_rte each made a new layout of the 1.0 GHz block. Releases 1.3 to 1.5 each
 added a configuration and left the released layouts byte for byte as they were, release 1.6 gave the
 compact outline a new layout, release 1.7 tried new layouts of the 1.0 GHz block and the grade and kept
-neither, release 1.8 gave the grade a new layout, and release 1.9 tried new layouts of the 1.0 GHz block against
-its clock tree and kept none. The newest release comes first. Each section names its layout commit and the
+neither, release 1.8 gave the grade a new layout, release 1.9 tried new layouts of the 1.0 GHz block against
+its clock tree and kept none, and release 1.10 gave the 1.0 GHz block the best of them. The newest release comes first. Each section names its layout commit and the
 runs under ``runs/`` that hold its figures, and lists the limits that belong to that release. The targets against the current figures, the open items and the limits
 common to every configuration are in the README.
+
+Release 1.10
+------------
+
+Release 1.10 gives the 1.0 GHz block run r33's d3, the best layout that has routed, as its new layout
+(``runs/r35_release_1_10.rst``). Release 1.9 asked a new layout for a global route without overflow at the stage,
+which release 1.2's layout itself did not meet, and so kept the weaker layout (RR-23). A new layout is now judged
+row by row against the released one: it meets every target that the released layout meets and is no worse in a
+row that it misses. d3 is no worse than release 1.2's layout in any row: setup +40.3 ps at SS (+34.9 ps), hold
++4.1 ps at FF (+1.3 ps), the flops 22.7 ps apart at SS (42.9 ps), the port registers 10.4 ps from the mean
+(26.6 ps), 519 hold-repair cells (686), no read-modify-write register beyond 12 um (891), its global route 1 track
+over at the stage, 0 after repair and 2 in the route stage's own run (1, 1 and 2), and 12.97 mW of
+standard-cell power (12.95 mW), 0.02 mW more, inside the 0.1 mW by which placements scatter and under the
+13.2 mW target.
+
+``flow/settings.tcl`` now holds d3's settings: the context table's read-data guide, the scan swap keeping each
+flop's group, the spare keep-out between count banks 1 and 2, the child-row channels at 70% and the east strip at
+55%, the macro clock step bounded at 40 ps, the hold margin at 4.6 ps and the macro clock gates on a tree of
+their own 60 ps ahead of the registers. The grade, the derivative and the compact outline set in their overlays
+the values that their released layouts were built with, and build their final DEFs byte for byte. A clean clone
+builds the block with d3's figures. The RTL, the outline (die 176.796 x 136.890 um), the pin order, the locked
+limits and the abstract view are unchanged; the Liberty views are the new layout's.
+
+With the new layout come its spares (53 clusters, 689 cells, every register within 21.1 um of one), the ECO
+drill written for it (ten spares, new wiring on M1 to M3 only) and signed off, the read-modify-write distance
+in the block's own checks and CI, the hold margin derived on it, and ``make macro-clock``, which reports the
+macro clock tree's figures for the integration notes.
+
+Limits of release 1.10
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The block's global route ends one track over on one edge at the stage, on the context table's pin edge, and
+  its route stage's own global route two tracks over (``signoff/pending``); after repair it is clean, and
+  detailed routing is clean.
+* Only three of the 53 spare flops sit on the ungated clock (clusters c12, c49 and c51), so a fix that needs a
+  free-running register has those three; the drill takes c12's.
+* The macro clock tree's root buffers stand near the core's middle, about 72 um below the clock pin, and the
+  clock port sees two BUFx12f inputs and that wire.
+* The drill's change list was found by trial on the router: joins at three reset branches and one fires
+  placement took M4 to M6 vias, and the first list that stayed on M1 to M3 ran at -39.7 ps of setup on the
+  stage's extraction through a 265 um loop, before the loop was moved beside its flop (run r35).
 
 Release 1.9
 -----------

@@ -446,18 +446,21 @@ release 1.2, 1.0 GHz (r16)             1,900           4.07 ps          5.32 ps 
 derivative inflight16 (r20)            1,640           2.97 ps          8.79 ps      +3.9 ps
 compact outline (r23)                  1,559           5.16 ps          8.05 ps      +1.6 ps
 compact outline (r27)                  1,076           2.83 ps          8.13 ps      +2.5 ps
+release 1.10, 1.0 GHz (r35)            1,396           3.19 ps          5.36 ps      +4.1 ps
 =====================================  ==============  ===============  ===========  ===================
 
-Every configuration uses 2.6 ps but the grade, which since release 1.8 uses 4.3 ps, derived on release 1.7's
-candidate layout (run r29); its release 1.8 layout, built with it, derives 3.0 ps (run r31). Release 1.3's grade
+The derivative and the compact outline use 2.6 ps. The grade uses 4.3 ps since release 1.8, derived on release
+1.7's candidate layout (run r29); its release 1.8 layout, built with it, derives 3.0 ps (run r31). The 1.0 GHz
+block uses 4.6 ps since release 1.10, derived on the placement of release 1.8's candidate (run r31); its release
+1.10 layout, built with it, derives 3.2 ps (run r35). Release 1.3's grade
 layout needed 1.2 ps, the derivative's 3.0 ps and the compact
-outline's 2.9 ps (5.2 ps in r23). The 1.0 GHz layout would take 4.1 ps,
+outline's 2.9 ps (5.2 ps in r23). Release 1.2's 1.0 GHz layout would take 4.1 ps,
 but a higher margin buys little there: a trial with 5.3 ps on release 1.1 (run r12) put in 860 hold cells
 in place of 607 for 14 ps less setup slack, and one with 3.9 ps on the grade (run r16) put in 1,231 in
 place of 1,105 for 1.4 ps more hold slack at FF.
 
-Each macro clock pin sits behind its own clock gate, and the gate's clock input is taken two levels up
-the clock tree from where the tree builder balanced it, so the macros are clocked ahead of the registers:
+Each macro clock pin sits behind its own clock gate. In the grade, the derivative and the compact outline,
+and in the 1.0 GHz block until release 1.9, the gate's clock input is taken two levels up the clock tree from where the tree builder balanced it, so the macros are clocked ahead of the registers:
 on the release 1.1 layout (run r13) their mean clock arrival is 27.8 ps (SS), 20.0 ps (TT) and 15.6 ps
 (FF) before the flops' mean, and up to 58.6 ps (SS) for the gates moved furthest. A gate is not moved where
 its clock pin would take more than 50 ps of slew, so that the tree keeps its 65 ps limit. Their inputs' 50 ps of hold then costs few delay cells, and their
@@ -478,8 +481,18 @@ clock port built for the least spread, and the register tree's root takes BUFx12
 pins' mean arrival leads the registers' mean by the given time. The macros' lead then no longer depends on the
 nets that the register tree puts above their gates, and the tree builder no longer balances the gates' 60 ps
 from gate to macro pin against the registers. On release 1.8's block placement, with a lead of 60 ps, it gave
-1,125 clock buffers in place of 1,232, the flops 22.7 ps apart at SS and 519 hold-repair cells (run r33). No
-released layout uses it.
+1,125 clock buffers in place of 1,232, the flops 22.7 ps apart at SS and 519 hold-repair cells (run r33).
+
+The 1.0 GHz block uses it since release 1.10, with a lead of 60 ps (``macro_clock_tree 60``). Its routed layout
+gives, with sign-off's parasitics (``make macro-clock``, run r35): the 12,495 registers (53 spare flops among
+them) at 268.7 to 289.1 ps, mean 279.1 ps, at SS and 150.3 to 168.6 ps, mean 158.6 ps, at FF; the 34 macro
+clock pins at 205.4 to 230.1 ps, mean 219.6 ps, at SS and 116.8 to 133.0 ps, mean 125.7 ps, at FF; so the
+macros lead the registers by 59.5 ps at SS and 32.9 ps at FF, mean to mean. The clock port drives the two roots,
+the register tree's first delay cell and the macro tree's root buffer, both BUFx12f, over some 10.1 fF of wire,
+14.5 fF in all at SS (the Liberty view's ``clk`` pin: 14.46 fF at SS, 15.37 fF at FF). A macro clock gate's
+enable is launched from the register tree and captured on the gate's own clock, some 60 ps earlier at SS; the
+worst of the 34 enables keeps +133.1 ps of setup at SS (the parent table's gate, from the I4 stage) and +514.0 ps
+at FF, against +40.3 ps for the block's worst path.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -762,7 +775,9 @@ Die           176.796      136.890       24,202
 ============  ===========  ============  ===========
 
 The core sits 2.16 um inside the die on every side. Later RTL changes need a reason from a sign-off report,
-the review table or a failing test, and the floorplan keeps this outline.
+the review table or a failing test, and the floorplan keeps this outline. Every released layout of the 1.0 GHz
+block and the grade, release 1.10's included (run r35), stands in it with the pin order of
+``flow/pin_order.txt``, and the committed abstract view ``views/armavir_rte.lef`` is the same for all of them.
 
 Macros keep orientations R0, MY, MX or R180, because their pins sit on M4 along the west edge of each
 master, which is its long edge for all but the parent table. The data flow sets the first placement:
@@ -782,8 +797,10 @@ pins are spread evenly, in bit order, over the part of the edge that faces its l
 alternate between the two layers. Packed at the least pitch on one layer, the 128 ``in_data`` pins took
 12 um of the west edge and crowded the tracks behind them. Every macro has a halo. No blockage stands in
 the finished layout, but during global placement the channels of the child row and the east strip, which
-carry the child banks', the tables' and the lanes' pins, are held to 55% cell density, so that the logic
-around them does not take the tracks those pins need.
+carry the child banks', the tables' and the lanes' pins, are held to a share of the placer's aim (70% for the
+channels and 55% for the strip in the 1.0 GHz block and the grade, 70% for both in the compact outline and
+55% for both in the derivative), so that the
+logic around them does not take the tracks those pins need.
 
 Release 1.7 rebuilt the 1.0 GHz block and the 1.1 GHz grade in this outline with each count bank's
 read-modify-write registers held at its pin edge and the macro clock step bounded, in three attempts each (run
@@ -798,8 +815,13 @@ each bit's only load, the I4 register's reset gate, stands there, so no read-dat
 (run r31). The grade, whose strip is 14 um wide and whose macros move 1.8 um west, takes that layout, with the
 registers at their banks, the macro clock step bounded at 40 ps and the tree builder's bound at 30 ps; its
 global route ends clean and it meets every target. The block's layout with the guide also routed clean, after a
-spare keep-out between count banks 1 and 2, but drew 0.07 mW over its power target, so the block keeps release
-1.2's layout. Signals route on M1 to M7. The power grid has M1 and M2
+spare keep-out between count banks 1 and 2, but drew 0.07 mW over its power target, so the block kept release
+1.2's layout. Release 1.9 gave that placement's macro clock gates a tree of their own (section Clocking), and
+release 1.10 takes that layout for the 1.0 GHz block (runs r33, r35): the read-data guide, the registers at
+their banks, the spare keep-out between count banks 1 and 2 (x 40.0 to 61.1, y 24.0 to 36.0 um), the child-row
+channels at 70% and the east strip at 55% during global placement, in this frozen outline and pin order. Its
+global route ends one track over on one gcell edge at the stage, on the context table's pin edge, and clean
+after repair (``signoff/pending``). Signals route on M1 to M7. The power grid has M1 and M2
 rails, M5 and M6 straps, sparse M7 straps that join M6 to M8, and M8 and M9 straps that carry power only.
 The block's supply pins are its M9 straps.
 
@@ -816,7 +838,8 @@ Spare cells
 
 The layout carries spare cells in its base layers, so that a fault found after the base layers are made can
 be mended in metal alone (release 1.2; ``flow/spares.tcl``, settings in ``flow/settings.tcl``). They sit in
-52 clusters of 13 cells, 676 in all, 1.2% of the 58,542 placed cells (run r14). Each cluster holds:
+clusters of 13 cells: in the 1.0 GHz block's release 1.10 layout 53 clusters, 689 cells in all, 1.2% of the
+58,365 placed cells (run r35; release 1.2's layout had 52 and 676). Each cluster holds:
 
 ==========  ===================  =====  ==================================================================
 Kind        Cell                 Count  Why
@@ -845,9 +868,13 @@ stage neither use nor move them.
 The clusters are placed before global placement, on a grid of 21.5 by 22 um moved off the macros and their
 halos, so that every point of the standard-cell area lies within 22.5 um (Manhattan) of a cluster's centre;
 that leaves 2.5 um for the extent of a cluster and of a register within the 25 um that each register may be
-from a cluster with a free flop and a free gate of each kind. Two boxes where global routing is tight hold
-none: the band along the context table's east pin edge (x 161.6 to 166.6 um, y 55.0 to 103.8 um) and the
-strip under count bank 4 beside the grid's M5 strap at x = 99.8 um (x 96.0 to 104.0, y 2.16 to 11.2 um).
+from a cluster with a free flop and a free gate of each kind. Three boxes where global routing is tight hold
+none: the band along the context table's east pin edge (x 161.6 to 166.6 um, y 55.0 to 103.8 um), the strip
+under count bank 4 beside the grid's M5 strap at x = 99.8 um (x 96.0 to 104.0, y 2.16 to 11.2 um), and, since
+release 1.10, the middle of the channel between count banks 1 and 2 (x 40.0 to 61.1, y 24.0 to 36.0 um), where a
+cluster stood among bank 1's read-modify-write loop and the global route ended one track over (run r31). A
+cluster that the grid puts in a box moves out of it, and a point of the area that is then out of cover gets a
+cluster of its own (at x = 43.20, y = 21.60 um in the block).
 ``make spare-report`` prints the counts by kind, the cluster places and the largest distance from a register
 to a usable cluster on the final layout (``make spare-report-placed`` on the placed one); it fails on a
 layout without spares, on a spare of another master or not fixed, and on a register out of reach
@@ -859,7 +886,8 @@ the tree neither balances them nor reaches out to the clusters. As sinks of the 
 drew 0.066 mW themselves; on their neighbours' leaves, 0.018 mW (trial layouts, run r14). So a spare flop is
 clocked like the registers around it, gated or not: ``build/armavir_rte/cts/spare_clocks.txt`` lists each
 flop's leaf, and a fix that needs another clock for its register takes a cluster whose flop has it (on the
-release layout two flops, in clusters c20 and c50, sit on the ungated clock and the rest behind clock gates).
+release 1.10 layout three flops, in clusters c12, c49 and c51, sit on the ungated clock and the rest behind
+clock gates; in release 1.2's layout they were c20's and c50's).
 A flop with its clock pin tied off would leave the clock pin unclocked, which the constraint checks of the
 flow and of sign-off reject.
 
@@ -874,5 +902,6 @@ since nothing reads them.
 
 A fix is a change list for ``flow/eco_drill.tcl`` (``eco/README.rst``): it puts spares into service by
 rewiring them, adds, removes, moves and resizes no cell, and routes only the touched nets with every other
-net held. Run r15 made a reset-value change and a new register with its read path this way, on M1 to M3
-and V1 and V2 alone.
+net held. Run r15 made a reset-value change and a new register with its read path this way on release 1.2's
+layout, on M1 to M3 and V1 and V2 alone, and run r35 made the same change on release 1.10's layout with a
+change list of its own.

@@ -1,8 +1,10 @@
 Metal-only ECO drill
 ====================
 
-The drill shows that a late fix can be made in metal alone with the spare cells of the release 1.2 layout
-(``doc/spec.rst``, section Spare cells). Its record is ``runs/r15_eco_drill.rst``.
+The drill shows that a late fix can be made in metal alone with the spare cells of the released layout
+(``doc/spec.rst``, section Spare cells). Its records are ``runs/r15_eco_drill.rst`` on release 1.2's layout and
+``runs/r35_release_1_10.rst`` on release 1.10's, the one that ``drill_changes.txt`` is now written for; a list
+names the routed netlist's nets and spares, so each new layout needs its own.
 
 ``drill.patch``
     The change, as a patch to ``rtl/`` that the released RTL does not carry: TIMEOUT is 8,192 after reset in

@@ -82,6 +82,18 @@ r32    b2b1c4e     release runs, four      +34.9,     0      +1.3,      1, 0, 0,
                    configurations; drill   +57.6,            +3.5,      0                9,203,
                    sign-off PARTIAL        +39.0,            +3.9,                       11,003,
                                            +38.6             +2.5                        9,001
+r33    9ba897d     clock tree of the       +40.3      0      +4.1       1         0      9,044       ``r33_macro_clock_tree.rst``
+                   block: three layouts
+                   on c2's placement (d3
+                   signed off, not taken)
+r34    9ba897d     release runs, four      +34.9,     0      +1.3,      1, 0, 0,  0      9,044,      ``r34_release_1_9.rst``
+                   configurations; drill   +57.6,            +3.5,      0                9,203,
+                   sign-off PARTIAL        +39.0,            +3.9,                       11,003,
+                                           +38.6             +2.5                        9,001
+r35    c6bbe35     release 1.10: the       +40.3,     0      +4.1,      1, 0, 0,  0      9,044,      ``r35_release_1_10.rst``
+                   block takes d3; four    +57.6,            +3.5,      0                9,203,
+                   release runs; drill     +39.0,            +3.9,                       11,003,
+                   sign-off PARTIAL        +38.6             +2.5                        9,001
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run of each configuration, which ``signoff run --record`` writes, are
