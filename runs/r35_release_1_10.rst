@@ -198,3 +198,10 @@ for the stage. The function group did not run, as in r15: the locked bench check
 the drill changes on purpose. After the drill 48 clusters are usable, and the spare report of the drill's layout
 finds ``u_completion.g_bank[5].u_bank.a3_children[0]`` 28.57 um from the nearest (over the 25 um reach; r15:
 29.75 um), since c12 and c22 are spent. ``timeout_seen`` has no scan access.
+
+CI
+--
+
+CI on a clean clone of commit 59f51f3 with an empty ``HOME``, alone on the machine (``.ci/run``, which calls
+``make ci``): the four configurations side by side passed in 6.4 min (release 1.9: 6.5 min), the block's
+read-modify-write distance at placement among its steps (0 of 2,176 beyond 12 um).
