@@ -88,6 +88,8 @@ module armavir_rte_tb;
       lane_ready = env.next_lane_ready;
       ack_valid = env.next_ack_valid;
       ack_data = env.next_ack_data;
+      scan_en = env.next_scan_en;
+      test_mode = env.next_test_mode;
     end
   end
 

@@ -42,6 +42,8 @@ package rte_env_pkg;
     logic [3:0] next_lane_ready;
     logic [3:0] next_ack_valid;
     logic [63:0] next_ack_data[4];
+    logic next_scan_en;
+    logic next_test_mode;
     bit reset_request;
     int reset_edges;
     real reset_fall_phase;
@@ -49,6 +51,7 @@ package rte_env_pkg;
     bit powered;
     bit access_in_reset;
     int access_round;
+    bit scan_phase;
 
     // child models
     child_mode_e child_mode[CONTEXTS][CHILDREN];
@@ -107,6 +110,9 @@ package rte_env_pkg;
       next_lane_ready = '0;
       next_ack_valid = '0;
       for (int p = 0; p < 4; p++) next_ack_data[p] = '0;
+      next_scan_en = 1'b0;
+      next_test_mode = 1'b0;
+      scan_phase = 1'b0;
       reset_request = 1'b0;
       powered = 1'b0;
       access_in_reset = 1'b0;
@@ -185,6 +191,7 @@ package rte_env_pkg;
       edge_next = edge_now + 1;
       while (macro_monitor_pkg::write_log.size() > 0) begin
         record = macro_monitor_pkg::write_log.pop_front();
+        if (scan_phase) continue;
         if (trace) $display("edge %0d: write kind %0d address %0d data %h", edge_now, record.kind, record.address, record.data);
         // At 16 in flight the count banks are the only 128-word register
         // files. At 8 they share the 64-word macro with the child banks, whose
@@ -198,6 +205,15 @@ package rte_env_pkg;
       end
       if (macro_monitor_pkg::overflow) fail("macro write log overflowed");
       check_macro_ports(edge_now);
+
+      // A scan shift leaves every register undefined, so nothing at the ports
+      // is judged until the reset that follows it.
+      if (scan_phase && bus.rst_n === 1'b1) begin
+        for (int l = 0; l < 4; l++) held_lane_valid[l] = 1'b0;
+        held_up_valid = 1'b0;
+        board.tick(edge_next);
+        return;
+      end
 
       // reset mask
       if (bus.rst_n !== 1'b1) begin
@@ -275,7 +291,7 @@ package rte_env_pkg;
       string fault;
       if (macro_monitor_pkg::port_overflow) fail("the macro models hold more ports than the monitor");
       for (int port = 0; port < macro_monitor_pkg::port_count; port++) begin
-        fault = macro_monitor_pkg::check_port(port, edge_now > RESET_GRACE);
+        fault = macro_monitor_pkg::check_port(port, edge_now > RESET_GRACE && !scan_phase);
         if (fault != "") fail($sformatf("macro port at edge %0d: %s", edge_now, fault));
       end
     endfunction

@@ -267,6 +267,9 @@
 
     // lane and upstream backpressure
     task test_backpressure();
+      longint before_stall;
+      longint after_stall;
+
       configure_tree(30, 4, 16, 1);
       configure_tree(31, 8, 16, 3);
       configure_tree(32, 1, 16, 2);
@@ -314,6 +317,22 @@
       end
       drain();
       up_ready_percent = 100;
+
+      // Child windows of 1 on 32 contexts of four children, whose acks fall in four banks a cycle: one
+      // segment per cycle, and again after up_ready has been held low for 200 cycles, which leaves a done
+      // segment waiting in every context.
+      ack_port_by_lane = 1'b1;
+      ack_delay_min = 4;
+      ack_port_delay_step = 1;
+      for (int c = 16; c < 48; c++) configure_tree(c, 4, 1, c);
+      drain();
+      stall_recovery(16, 47, 200, before_stall, after_stall);
+      $display("backpressure: child window 1, %0d segments per 1000 cycles before up_ready is held low, %0d after",
+               before_stall, after_stall);
+      if (before_stall < 1000 || after_stall < 1000)
+        fail($sformatf("child window 1: %0d segments per 1000 cycles before up_ready was held low and %0d after, expected 1000",
+                       before_stall, after_stall));
+      ack_port_by_lane = 1'b0;
       final_checks();
     endtask
 
@@ -961,6 +980,49 @@
       cycles(12);
       expect_value("edges from a long reset to the first packet taken", first_in_edge - release_edge, 6);
       drain();
+
+      // Scan test in mid-traffic: shift with a capture cycle now and then, the tester's reset entered while
+      // still shifting, then normal work. The design's assertions hold throughout. The shift starts while
+      // finished segments of every context wait to retire with tags to be read, and traffic runs.
+      for (int c = 1; c <= 6; c++) configure_tree(c, 1 + c % 4, 16, c);
+      drain();
+      up_hold_until = edge_count + 120;
+      for (int i = 0; i < 6; i++)
+        for (int c = 1; c <= 6; c++) segments(c, 1, 300 + i);
+      cycles(100);
+      lane_ready_percent = '{60, 80, 100, 70};
+      up_ready_percent = 70;
+      random_traffic(150);
+      cycles(3);
+      board.reset_asserted(edge_count);
+      ingress_queue.delete();
+      for (int p = 0; p < 4; p++) ack_queue[p].delete();
+      in_taken = 1'b0;
+      ack_taken = '0;
+      scan_phase = 1'b1;
+      next_test_mode = 1'b1;
+      for (int i = 0; i < 300; i++) begin
+        next_scan_en = (i % 50) != 49;
+        cycles(1);
+      end
+      next_scan_en = 1'b1;
+      fork
+        apply_reset(12);
+        begin
+          cycles(4);
+          next_scan_en = 1'b0;
+          next_test_mode = 1'b0;
+        end
+      join
+      scan_phase = 1'b0;
+      lane_ready_percent = '{100, 100, 100, 100};
+      up_ready_percent = 100;
+      drain();
+      check_reset_state(release_edge);
+      drain();
+      for (int c = 1; c <= 6; c++) configure_tree(c, 3, 16, c);
+      random_traffic(100);
+      drain();
       final_checks();
     endtask
 
@@ -1160,6 +1222,28 @@
       $display("FIGURE ack_per_kcycle %0d", acks_four < acks_eight ? acks_four : acks_eight);
       ack_port_by_lane = 1'b0;
       final_checks();
+    endtask
+
+    // Four-child segments round robin over ctx_low to ctx_high, measured over 2000 cycles before up_ready is
+    // held low for `stall` cycles and over 2000 cycles from 1000 cycles after it rises again.
+    task stall_recovery(int ctx_low, int ctx_high, int stall, output longint rate_before, output longint rate_after);
+      longint start_lane;
+      longint start_edge;
+      for (int i = 0; i < 200; i++)
+        for (int c = ctx_low; c <= ctx_high; c++) segments(c, 1, 1000 + i);
+      cycles(300);
+      start_lane = lane_transfers[0];
+      start_edge = edge_count;
+      cycles(2000);
+      rate_before = (lane_transfers[0] - start_lane) * 1000 / (edge_count - start_edge);
+      up_hold_until = edge_count + stall;
+      cycles(stall + 1000);
+      start_lane = lane_transfers[0];
+      start_edge = edge_count;
+      cycles(2000);
+      rate_after = (lane_transfers[0] - start_lane) * 1000 / (edge_count - start_edge);
+      if (ingress_queue.size() == 0) fail("workload stream ran dry inside the measurement window");
+      drain();
     endtask
 
     // random mix under random backpressure
