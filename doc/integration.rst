@@ -27,11 +27,12 @@ Interface                          Edge    Neighbour                       Budge
 =================================  ======  ==============================  ===========  ===========
 
 The budget is the time outside the block, in the neighbour and the wire, and it applies to the handshake
-signal running the other way too. Every input is registered in the block's first stage and every output
-comes from a register, so the block keeps the rest of the cycle (the Block column) for its own part of each
-port path. Ports are timed with a ``BUFx4_ASAP7_75t_L`` driving every input and loads of 5 fF on the west and south
-outputs and 10 fF on the lanes. The stretch and layers of each pin group are in :doc:`floorplan`, and
-``flow/pin_order.txt`` gives the place of every pin.
+signal running the other way too. Every input but ``up_ready`` is registered in the block's first stage, and
+every output comes from a register. ``up_ready`` reaches retire's clock gates through the free signals of the
+upstream and holding registers and retire's capture and pick. The block keeps the rest of the cycle (the
+Block column) for its own part of each port path. Ports are timed with a ``BUFx4_ASAP7_75t_L`` driving every
+input and loads of 5 fF on the west and south outputs and 10 fF on the lanes. The stretch and layers of each
+pin group are in :doc:`floorplan`, and ``flow/pin_order.txt`` gives the place of every pin.
 
 The chip's wires cannot cross the block. Its abstract view blocks M1 to M9 over the whole outline, because
 the block uses every one of them (cells and signals on M1 to M7, the grid up to M9).

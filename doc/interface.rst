@@ -4,7 +4,8 @@ armavir-rte interface
 Every data interface is valid/ready. A transfer happens at a rising edge of ``clk`` at which valid and ready
 are both high. Every valid and ready output comes from a register, gated only by the reset mask, and all are
 low while ``rst_n`` is low and until the logic behind them has left reset (see the specification, section
-"Reset"). A valid output, once high, stays high with its data unchanged until the transfer happens.
+"Reset"). A valid output, once high, stays high with its data unchanged until the transfer happens. A
+neighbour may lower its valid without a transfer, and only transfers count.
 
 Ports
 -----
@@ -45,7 +46,8 @@ Code    Packet        Fields                Action
 0x1     STAGE         [97:96] pair k,       staging register entries 2k+1 and 2k
                       [63:0] two entries    (entry 2k in [31:0])
 0x2     CTX_WRITE     [27:0] parent entry   staging register to the context's row, parent entry
-                                            to the parent table, clear the child valid flags
+                                            to the parent table, clear the child valid flags;
+                                            the staging register keeps its contents
 0x3     CTX_READ      [99:96] item          item 0 to 7: child entry; item 8: parent entry
 0x4     ENABLE        [16] load,            enable; with load, set ``next`` and ``oldest``
                       [15:0] first seq
@@ -74,7 +76,19 @@ Item  Data [31:0]
 5     [15:0] TIMEOUT setting
 ====  =====================================================================================
 
-The counters saturate at 65535 and are cleared only by reset. TIMEOUT is 4096 after reset.
+The counters saturate at 65535 and are cleared only by reset. TIMEOUT is 4096 after reset. Bits that an
+item does not list read as zero.
+
+Without contention, a STATUS_READ of item 2 includes an ack's error as listed below. A read taken k edges
+after an ack transfers on ``in_valid``/``in_ready`` k rising edges after the ack transfers on
+``ackN_valid``/``ackN_ready``, and a later read includes the error too.
+
+* A read taken one edge before an ack with a repeated child bit already includes that error.
+* A read taken two edges after an ack to a word that does not match already includes it.
+* A read taken three edges after an ack that matches the word of a flushed segment already includes it.
+
+A late ack to a segment that retired without a flush, or whose slot holds a newer segment, does not match
+its word.
 
 Upstream words
 --------------
@@ -134,8 +148,8 @@ Requests that meet
 =====================================================  ===========================================================
 Case                                                   Outcome
 =====================================================  ===========================================================
-Acks for one segment on several ports in one cycle     merged; each child bit counts once; a repeated child bit
-                                                       counts one error
+Acks for one segment on several ports in one cycle     merged; each child bit counts once; each copy of a child
+                                                       bit after the first in one cycle counts one error
 Same child's ack on two ports in one cycle             count drops by one, one error
 Acks to one count word in consecutive cycles           each sees the previous result (forwarded); both count
 Ack for a child bit that is already clear              dropped, one error, word unchanged
@@ -164,4 +178,4 @@ Throughput
 ----------
 
 One segment per cycle for contexts with up to four children, one per two cycles with five to eight, when
-the lanes are ready. Four acks per cycle when they spread over the banks.
+the lanes are ready and the acks spread over the banks. Four acks per cycle when they spread over the banks.

@@ -124,8 +124,8 @@ other ack (stale, from the future, for a child that was not sent, or a duplicate
 the ack error counter and leaves the word unchanged.
 
 Acks that name the same context and sequence number in one cycle are merged first. Each child bit counts
-once; a child bit that arrives twice in one cycle counts as one error. So two ports carrying the same
-child's ack for one segment in one cycle lower the count by one and raise the error counter by one.
+once, and each copy of a child bit after the first in one cycle counts one error. So two ports carrying
+the same child's ack for one segment in one cycle lower the count by one and raise the error counter by one.
 
 Retire
 ~~~~~~
@@ -316,10 +316,10 @@ no longer in flight, or a count word that holds another number. Three checks dro
 * a completion of a flushed slot that is still waiting to retire finds ``done`` set and changes nothing.
 
 The ack error counter counts one for each child bit of an ack that does not lower the count of a live
-segment. That covers a mismatched word, a bit that is already clear, a bit repeated in the cycle, and every
-ack to a segment that is no longer live because it was flushed or has retired: an ack that matched its word
-at A4 counts when R0 finds its slot not armed or already done, whether or not it completed the word. Such
-an ack may still update the stale word, which nothing reads again before the next issue write. So four
+segment. That covers a mismatched word, a bit that is already clear, each further copy of a bit in the
+cycle, and every ack to a segment that is no longer live because it was flushed or has retired: an ack
+that matched its word at A4 counts when R0 finds its slot not armed or already done, whether or not it
+completed the word. Such an ack may still update the stale word, which nothing reads again before the next issue write. So four
 late acks to a flushed segment count four errors. A completion that lands at the same edge as a flush of
 its context is taken by the flush, so the segment retires as aborted and the ack is not an error.
 
@@ -354,7 +354,7 @@ Reset
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer with asynchronous clear.
 A registered distribution tree of two stages carries the synchronized reset to every other flop, which
-resets synchronously. While the tree output is low every flop is held in reset. Every valid and ready
+resets synchronously. While the tree output is high every flop is held in reset. Every valid and ready
 output is gated by the synchronizer's output, which clears at once when ``rst_n`` falls, and by a port
 enable flop that is set one cycle after the tree releases the logic. So:
 
@@ -508,10 +508,11 @@ Interface       Edge    Delay        Reason
 ==============  ======  ===========  ======================================================
 
 The statement gives one delay per interface, and we apply it to the handshake signal running the other way
-as well, because that wire crosses the same distance. Every input is registered in its first stage and
-every output comes from a register, so each port path has the clock period less its budget: 600 ps for the
-west edge, 450 ps for the lanes and 500 ps for the acks. Ports are driven by ``BUFx4_ASAP7_75t_L``; the west
-and south ports and ``scan_out`` carry 5 fF and the lanes 10 fF.
+as well, because that wire crosses the same distance. Every input but ``up_ready`` is registered in its first
+stage. ``up_ready`` reaches retire's clock gates through the free signals of the upstream and holding
+registers and retire's capture and pick. Every output comes from a register, and each port path has the
+clock period less its budget: 600 ps for the west edge, 450 ps for the lanes and 500 ps for the acks. Ports
+are driven by ``BUFx4_ASAP7_75t_L``; the west and south ports and ``scan_out`` carry 5 fF and the lanes 10 fF.
 
 In the shift mode every port but ``rst_n`` and ``test_mode`` is timed against ``clk`` for the tester: the
 scan ports, ``scan_en`` and, for the capture cycle, the functional ports. We give the tester 3,000 ps of the
