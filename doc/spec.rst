@@ -319,9 +319,10 @@ The ack error counter counts one for each child bit of an ack that does not lowe
 segment. That covers a mismatched word, a bit that is already clear, each further copy of a bit in the
 cycle, and every ack to a segment that is no longer live because it was flushed or has retired: an ack
 that matched its word at A4 counts when R0 finds its slot not armed or already done, whether or not it
-completed the word. Such an ack may still update the stale word, which nothing reads again before the next issue write. So four
-late acks to a flushed segment count four errors. A completion that lands at the same edge as a flush of
-its context is taken by the flush, so the segment retires as aborted and the ack is not an error.
+completed the word. Such an ack may still update the stale word, which nothing reads again before the next
+issue write. So four late acks to a flushed segment count four errors. A completion that lands at the same
+edge as a flush of its context is taken by the flush, so the segment retires as aborted and the ack is not an
+error.
 
 Sequence numbers after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
