@@ -3,6 +3,7 @@ module ack_port import rte_pkg::*; (
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
+  input  logic             test_mode,
   input  logic             ack_valid,
   output logic             ack_ready,
   input  logic [63:0]      ack_data,
@@ -91,6 +92,6 @@ module ack_port import rte_pkg::*; (
   assign head_seq = entry0[ENTRY_W-CTX_W-1 -: SEQ_W];
   assign head_child = entry0[2:0];
 
-  skid_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == 2'd2));
+  skid_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0) !(push && count == 2'd2));
 
 endmodule

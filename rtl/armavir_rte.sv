@@ -401,6 +401,7 @@ module armavir_rte
     .clk(clk),
     .rst(rst_completion),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .ack0_valid(ack0_valid & port_enable),
     .ack0_ready(ack0_ready_unit),
     .ack0_data(ack0_data),

@@ -1,10 +1,10 @@
 // In-order retire (R0 to R3). Bank results set the armed, done and aborted bitmaps of every context
 // (R0). Each cycle R1 picks, in round robin, one context whose oldest slot is done and takes the run of
 // up to four done slots with one aborted flag. The newest segment's tag comes from the latest completion
-// of its bank when that completion is the newest segment, and otherwise from a tag read of the bank (R2).
-// When only the oldest segment's tag is in hand, the run is cut to that segment and needs no tag read.
-// The run is captured in the holding register (R3), and in that same cycle oldest moves past the run and
-// its slots are freed.
+// of its bank when that completion is the newest segment, and otherwise from a tag read of the bank (R2),
+// while R1 goes on picking other contexts. When only the oldest segment's tag is in hand, the run is cut
+// to that segment and needs no tag read. A run is captured in the holding register (R3), and in that same
+// cycle oldest moves past the run and its slots are freed.
 module retire import rte_pkg::*; #(
   parameter int INFLIGHT = 8,
   localparam int SLOT_W = $clog2(INFLIGHT),
@@ -14,6 +14,7 @@ module retire import rte_pkg::*; #(
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
+  input  logic                          test_mode,
   input  logic [BANKS-1:0]              result_land,
   input  logic [BANKS-1:0]              result_land_done,
   input  logic [BANKS-1:0]              result_land_abort,
@@ -41,7 +42,7 @@ module retire import rte_pkg::*; #(
 );
 
   localparam int CTX_COUNT = CONTEXTS;
-  localparam logic [1:0] CHECK = 2'd0;
+  localparam int RUNS = 3;
   localparam logic [1:0] REQUEST = 2'd1;
   localparam logic [1:0] DATA = 2'd2;
   localparam logic [1:0] READY = 2'd3;
@@ -72,11 +73,12 @@ module retire import rte_pkg::*; #(
   logic [SEQ_W-1:0]    r1_oldest;
   logic [1:0]          r1_run_m1;
   logic                r1_aborted;
-  logic [1:0]          r1_phase;
-  logic                r1_cut;
-  logic [TAG_W-1:0]    r1_tag;
+  logic [CTX_COUNT-1:0] in_flight;
+  logic [CTX_COUNT-1:0] chosen;
+  logic                pick;
+  logic                flight_clk;
   logic                capture;
-  logic                cut;
+  logic [CTX_W-1:0]    capture_ctx;
   logic [INFLIGHT-1:0] run_mask;
   logic [SEQ_W-1:0]    newest;
   logic [SEQ_W-1:0]    oldest_after;
@@ -125,7 +127,7 @@ module retire import rte_pkg::*; #(
     end
 
     assign flush_here = flush_valid & (flush_ctx == CTX_W'(c));
-    assign capture_here = capture & (r1_ctx == CTX_W'(c));
+    assign capture_here = capture & (capture_ctx == CTX_W'(c));
     assign load_here = load_valid & (load_ctx == CTX_W'(c));
     assign clear = capture_here ? run_mask : '0;
     assign touch = (|from_bank) | flush_here | capture_here | load_here;
@@ -169,8 +171,16 @@ module retire import rte_pkg::*; #(
     assign run_m1[c] = run4 ? 2'd3 : (run3 ? 2'd2 : (run2 ? 2'd1 : 2'd0));
     assign run_aborted[c] = aborted_window[0];
 
-    // a context in R1 waits until its capture has moved oldest
-    assign ready[c] = done_window[0] & ~(r1_valid & (r1_ctx == CTX_W'(c)));
+    // a context with a run in R1 or R2 waits until its capture has moved oldest
+    always_ff @(posedge flight_clk) begin
+      if (rst) begin
+        in_flight[c] <= 1'b0;
+      end else begin
+        in_flight[c] <= (in_flight[c] & ~capture_here) | (pick & chosen[c]);
+      end
+    end
+
+    assign ready[c] = done_window[0] & ~in_flight[c];
     assign ctx_oldest_done[c] = done_window[0];
     assign ctx_oldest[SEQ_W*c +: SEQ_W] = oldest[c];
   end
@@ -242,14 +252,11 @@ module retire import rte_pkg::*; #(
   logic [CTX_COUNT-1:0] above_last;
   logic [CTX_COUNT-1:0] candidates;
   logic [CTX_COUNT-1:0] reached;
-  logic [CTX_COUNT-1:0] chosen;
   logic [CTX_W-1:0]     last;
   logic [CTX_W-1:0]     pick_ctx;
   logic [SEQ_W-1:0]     pick_oldest;
   logic [1:0]           pick_run_m1;
   logic                 pick_aborted;
-  logic                 pick;
-  logic                 hold_free;
 
   always_comb begin
     for (int c = 0; c < CTX_COUNT; c++) begin
@@ -276,7 +283,7 @@ module retire import rte_pkg::*; #(
     end
   end
 
-  // R1 tag in hand, R2 tag read, R3 capture
+  // R1 tag in hand
   logic [SEQ_W-1:0] run_end;
   logic [2:0]       newest_bank;
   logic             newest_in_hand;
@@ -285,8 +292,9 @@ module retire import rte_pkg::*; #(
   logic [TAG_W-1:0] oldest_tag;
   logic             cut_now;
   logic             in_hand;
-  logic             tag_ok;
-  logic [TAG_W-1:0] tag_now;
+  logic [TAG_W-1:0] r1_tag;
+  logic [1:0]       r1_run_m1_kept;
+  logic [SEQ_W-1:0] r1_newest;
   logic [TAG_W-1:0] tag_read;
 
   assign run_end = r1_oldest + SEQ_W'(r1_run_m1);
@@ -306,12 +314,19 @@ module retire import rte_pkg::*; #(
   assign oldest_in_hand = |oldest_match;
 
   // run cut to its oldest segment
-  assign cut_now = (r1_phase == CHECK) & ~newest_in_hand & oldest_in_hand;
-  assign cut = cut_now | r1_cut;
+  assign cut_now = ~newest_in_hand & oldest_in_hand;
   assign in_hand = newest_in_hand | oldest_in_hand;
-  assign newest = cut ? r1_oldest : run_end;
-  assign oldest_after = cut ? (r1_oldest + SEQ_W'(1)) : (run_end + SEQ_W'(1));
+  assign r1_tag = newest_in_hand ? latest_tag[newest_bank] : oldest_tag;
+  assign r1_run_m1_kept = cut_now ? 2'd0 : r1_run_m1;
+  assign r1_newest = cut_now ? r1_oldest : run_end;
 
+  always_comb begin
+    tag_request = '0;
+    tag_request[newest_bank] = r1_valid & ~in_hand;
+  end
+  assign tag_word = word_of(r1_ctx, run_end[SLOT_W-1:0]);
+
+  // one bank answers in each cycle, because R1 sends at most one request a cycle
   always_comb begin
     tag_read = '0;
     for (int b = 0; b < BANKS; b++) begin
@@ -319,61 +334,114 @@ module retire import rte_pkg::*; #(
     end
   end
 
+  // R2 run entries
+  // A run leaves R1 after one cycle. When it is not captured there, it waits in an entry: two cycles for
+  // its tag read (REQUEST, DATA), then READY until captured. R1 picks at most one run a cycle and
+  // captures follow every cycle with the holding register free, so at most three runs are past the pick
+  // and three entries never run out.
+  logic [RUNS-1:0]               wait_valid;
+  logic [RUNS-1:0][1:0]          wait_phase;
+  logic [RUNS-1:0][CTX_W-1:0]    wait_ctx;
+  logic [RUNS-1:0][SLOT_W-1:0]   wait_oldest;
+  logic [RUNS-1:0][SEQ_W-1:0]    wait_newest;
+  logic [RUNS-1:0][1:0]          wait_run_m1;
+  logic [RUNS-1:0]               wait_aborted;
+  logic [RUNS-1:0][TAG_W-1:0]    wait_tag;
+  logic [RUNS-1:0][RUNS-1:0]     older;
+  logic [RUNS-1:0]               wait_wants;
+  logic [RUNS-1:0]               wait_chosen;
+  logic [RUNS-1:0]               wait_free;
+  logic [RUNS-1:0]               wait_load;
+  logic                          r1_wants;
+  logic                          r1_chosen;
+  logic                          r1_leaves;
+  logic                          hold_free;
+
   always_comb begin
-    case (r1_phase)
-      CHECK: tag_now = newest_in_hand ? latest_tag[newest_bank] : oldest_tag;
-      DATA: tag_now = tag_read;
-      default: tag_now = r1_tag;
-    endcase
+    for (int e = 0; e < RUNS; e++) begin
+      wait_wants[e] = wait_valid[e] & ((wait_phase[e] == DATA) | (wait_phase[e] == READY));
+    end
   end
 
-  assign tag_ok = (r1_phase == CHECK) ? in_hand : (r1_phase != REQUEST);
+  // the oldest waiting run goes first and R1 last, so no run waits for ever
+  always_comb begin
+    for (int e = 0; e < RUNS; e++) begin
+      wait_chosen[e] = wait_wants[e];
+      for (int f = 0; f < RUNS; f++) begin
+        if (f != e) begin
+          wait_chosen[e] = wait_chosen[e] & ~(wait_wants[f] & older[f][e]);
+        end
+      end
+    end
+  end
+  assign r1_wants = r1_valid & in_hand;
+  assign r1_chosen = r1_wants & ~(|wait_wants);
   assign hold_free = ~hold_valid | hold_taken;
-  assign capture = r1_valid & tag_ok & hold_free;
-  assign pick = (|ready) & hold_free & (~r1_valid | capture);
+  assign capture = hold_free & (r1_wants | (|wait_wants));
+  assign r1_leaves = r1_valid & ~(capture & r1_chosen);
+  assign pick = (|ready) & hold_free;
+
+  // lowest free entry
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int e = 0; e < RUNS; e++) begin
+      wait_free[e] = ~wait_valid[e] & ~taken;
+      taken = taken | ~wait_valid[e];
+    end
+  end
+  assign wait_load = r1_leaves ? wait_free : '0;
+
+  // captured run
+  logic [SLOT_W-1:0] capture_oldest;
+  logic [1:0]       capture_run_m1;
+  logic             capture_aborted;
+  logic [TAG_W-1:0] capture_tag;
 
   always_comb begin
-    tag_request = '0;
-    tag_request[newest_bank] = r1_valid & (r1_phase == CHECK) & ~in_hand;
+    capture_ctx = r1_chosen ? r1_ctx : '0;
+    capture_oldest = r1_chosen ? r1_oldest[SLOT_W-1:0] : '0;
+    newest = r1_chosen ? r1_newest : '0;
+    capture_run_m1 = r1_chosen ? r1_run_m1_kept : '0;
+    capture_aborted = r1_chosen & r1_aborted;
+    capture_tag = r1_chosen ? r1_tag : '0;
+    for (int e = 0; e < RUNS; e++) begin
+      capture_ctx = capture_ctx | (wait_chosen[e] ? wait_ctx[e] : '0);
+      capture_oldest = capture_oldest | (wait_chosen[e] ? wait_oldest[e] : '0);
+      newest = newest | (wait_chosen[e] ? wait_newest[e] : '0);
+      capture_run_m1 = capture_run_m1 | (wait_chosen[e] ? wait_run_m1[e] : '0);
+      capture_aborted = capture_aborted | (wait_chosen[e] & wait_aborted[e]);
+      capture_tag = capture_tag | (wait_chosen[e] ? ((wait_phase[e] == DATA) ? tag_read : wait_tag[e]) : '0);
+    end
   end
-  assign tag_word = word_of(r1_ctx, run_end[SLOT_W-1:0]);
+  assign oldest_after = newest + SEQ_W'(1);
 
   // slots of the run, from oldest
   always_comb begin
     logic [2*INFLIGHT-1:0] span;
-    logic [INFLIGHT-1:0]   first;
-    span = {{(2*INFLIGHT-4){1'b0}}, (r1_run_m1 == 2'd3), (r1_run_m1 >= 2'd2), (r1_run_m1 != 2'd0), 1'b1};
-    span = span << r1_oldest[SLOT_W-1:0];
-    first = INFLIGHT'(1) << r1_oldest[SLOT_W-1:0];
-    run_mask = cut ? first : (span[INFLIGHT-1:0] | span[2*INFLIGHT-1:INFLIGHT]);
+    span = {{(2*INFLIGHT-4){1'b0}}, (capture_run_m1 == 2'd3), (capture_run_m1 >= 2'd2), (capture_run_m1 != 2'd0),
+            1'b1};
+    span = span << capture_oldest;
+    run_mask = span[INFLIGHT-1:0] | span[2*INFLIGHT-1:INFLIGHT];
   end
 
+  // R1 pick register, valid for one cycle
   logic pick_clk;
-  logic r1_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       r1_valid <= 1'b0;
-      r1_phase <= CHECK;
-      r1_cut <= 1'b0;
-    end else if (pick) begin
-      r1_valid <= 1'b1;
-      r1_phase <= CHECK;
-      r1_cut <= 1'b0;
-    end else if (capture) begin
-      r1_valid <= 1'b0;
-      r1_phase <= CHECK;
-      r1_cut <= 1'b0;
-    end else if (r1_valid) begin
-      // a cut run waits in READY with the oldest tag
-      r1_cut <= cut;
-      case (r1_phase)
-        CHECK: r1_phase <= in_hand ? READY : REQUEST;
-        REQUEST: r1_phase <= DATA;
-        default: r1_phase <= READY;
-      endcase
+    end else begin
+      r1_valid <= pick;
     end
   end
+
+  clock_gate u_flight_gate (
+    .clk(clk),
+    .enable(pick | capture | rst),
+    .test_enable(scan_en),
+    .gated_clk(flight_clk)
+  );
 
   clock_gate u_pick_gate (
     .clk(clk),
@@ -398,19 +466,85 @@ module retire import rte_pkg::*; #(
     end
   end
 
-  // the tag waits in R1 while the holding register is taken
-  clock_gate u_r1_gate (
-    .clk(clk),
-    .enable((r1_valid & tag_ok & ~capture & (r1_phase != READY)) | rst),
-    .test_enable(scan_en),
-    .gated_clk(r1_clk)
-  );
+  // entry state and age
+  for (genvar e = 0; e < RUNS; e++) begin : g_wait
+    logic wait_clk;
+    logic tag_clk;
+    logic keep_tag;
 
-  always_ff @(posedge r1_clk) begin
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        wait_valid[e] <= 1'b0;
+        wait_phase[e] <= REQUEST;
+      end else if (wait_load[e]) begin
+        wait_valid[e] <= 1'b1;
+        wait_phase[e] <= in_hand ? READY : REQUEST;
+      end else if (capture & wait_chosen[e]) begin
+        wait_valid[e] <= 1'b0;
+      end else if (wait_valid[e]) begin
+        case (wait_phase[e])
+          REQUEST: wait_phase[e] <= DATA;
+          default: wait_phase[e] <= READY;
+        endcase
+      end
+    end
+
+    clock_gate u_wait_gate (
+      .clk(clk),
+      .enable(wait_load[e] | rst),
+      .test_enable(scan_en),
+      .gated_clk(wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+      if (rst) begin
+        wait_ctx[e] <= '0;
+        wait_oldest[e] <= '0;
+        wait_newest[e] <= '0;
+        wait_run_m1[e] <= '0;
+        wait_aborted[e] <= 1'b0;
+          end else begin
+        wait_ctx[e] <= r1_ctx;
+        wait_oldest[e] <= r1_oldest[SLOT_W-1:0];
+        wait_newest[e] <= r1_newest;
+        wait_run_m1[e] <= r1_run_m1_kept;
+        wait_aborted[e] <= r1_aborted;
+      end
+    end
+
+    // the tag waits in the entry while the holding register is taken
+    assign keep_tag = wait_load[e] | (wait_valid[e] & (wait_phase[e] == DATA) & ~(capture & wait_chosen[e]));
+
+    clock_gate u_tag_gate (
+      .clk(clk),
+      .enable(keep_tag | rst),
+      .test_enable(scan_en),
+      .gated_clk(tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      if (rst) begin
+        wait_tag[e] <= '0;
+      end else begin
+        wait_tag[e] <= wait_load[e] ? r1_tag : tag_read;
+      end
+    end
+  end
+
+  // an entry loaded now is younger than every entry already waiting
+  always_ff @(posedge clk) begin
     if (rst) begin
-      r1_tag <= '0;
+      older <= '0;
     end else begin
-      r1_tag <= tag_now;
+      for (int e = 0; e < RUNS; e++) begin
+        for (int f = 0; f < RUNS; f++) begin
+          if (wait_load[e]) begin
+            older[e][f] <= 1'b0;
+          end else if (wait_load[f]) begin
+            older[e][f] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -436,16 +570,22 @@ module retire import rte_pkg::*; #(
     if (rst) begin
       hold_data <= '0;
     end else begin
-      hold_data <= {UP_CUMULATIVE, r1_aborted, cut ? 2'd0 : r1_run_m1, r1_ctx, newest, 5'b0, tag_now};
+      hold_data <= {UP_CUMULATIVE, capture_aborted, capture_run_m1, capture_ctx, newest, 5'b0, capture_tag};
     end
   end
 
-  // assertions stay quiet while the reset tree output is still unknown
-  tag_read_returns: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(r1_valid && r1_phase == DATA && !tag_valid[newest_bank]));
-  hold_taken_only_when_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // assertions stay quiet in reset and in scan test, where shifted state means nothing
+  for (genvar e = 0; e < RUNS; e++) begin : g_check
+    logic [2:0] entry_bank;
+
+    assign entry_bank = wait_newest[e][2:0] + wait_ctx[e][2:0];
+
+    tag_read_returns: assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0)
+      !(wait_valid[e] && wait_phase[e] == DATA && !tag_valid[entry_bank]));
+  end
+  run_entry_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0)
+    !(r1_leaves && !(|wait_free)));
+  hold_taken_only_when_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0)
     !(hold_taken && !hold_valid));
-  cut_run_never_reads: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(r1_cut && (r1_phase == REQUEST || r1_phase == DATA)));
 
 endmodule
