@@ -100,7 +100,7 @@ proc scan_order_head_net {port} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[scan_order_is_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} { return $net }
-      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         if {$next ne "NULL"} { error "scan order: $port fans out before its first scan input" }
         set next [scan_order_output_net $inst]
       }
@@ -128,7 +128,7 @@ proc scan_order_tail_pin {port} {
     set inst [$driver getInst]
     if {[scan_order_is_flop $inst]} { return $reader }
     if {$loads + [llength [$net getBTerms]] > 1} { return $reader }
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { error "scan order: $port is driven by [$inst getName]" }
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} { error "scan order: $port is driven by [$inst getName]" }
     set reader [$inst findITerm A]
     set net [$reader getNet]
   }
@@ -217,7 +217,7 @@ proc scan_order_chains {chains report} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[$iterm isInputSignal]} { incr loads }
     }
-    if {$loads || $driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} continue
+    if {$loads || $driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} continue
     set input [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
