@@ -18,6 +18,11 @@ set table_read_guide {1.0 -2.0 14.0 2.0}
 set scan_swap_keep_groups 1
 
 # placement
+# With the block's density of 0.70 and aim of 0.9, the grade's global route ended one track over on one edge at
+# the stage and its setup at +20.0 ps in the flow's final timing. At 0.65 with an aim of 0.85, as in the
+# derivative, the stage ends clean and setup at +28.5 ps (run r36).
+set place_density 0.65
+set routability_target 0.85
 # The partial blockages hold a channel to its share of the placer's aim, so the child-row channels at 55% of 0.70
 # stood at 24 to 38% while the band ran at 55 to 71%. Channels at 70% take cells out of the band; the east strip
 # stays at 55%, since its pin edge is full (run r29).
@@ -47,6 +52,6 @@ set hold_margin 4.3
 set spare_keepouts {96.0 2.16 104.0 11.2}
 set spare_keepouts_context {-1.0 -1.0 4.0 1.0}
 
-# The grade's release 1.8 layout was built without the macro clock gates' own tree, which the 1.0 GHz block takes
-# since release 1.10; the grade keeps its layout byte for byte.
+# The macro clock gates stay on the register tree. With their own tree, as in the 1.0 GHz block, the grade's
+# setup ended at +18.4 ps in the flow's final timing, against +28.5 ps without it (run r36).
 set macro_clock_tree {}

@@ -42,15 +42,11 @@ set macro_clock_skew 40
 # the middle of 1.0 to 1.5%. The band along the context table's pin edge is kept out as in the 1.0 GHz block, now
 # measured from the placed table.
 set spare_pitch {19.0 19.0}
-set spare_keepouts {}
+# The middle of the channel between count banks 1 and 2 is kept out, as in the 1.0 GHz block: a cluster there
+# stood among bank 1's read-modify-write loop and the stage's global route ended one track over beside it (run
+# r36).
+set spare_keepouts {38.3 24.0 57.7 36.0}
 set spare_keepouts_context {-1.0 -1.0 4.0 1.0}
 
 # ECO
 set eco_reference_extracted 1
-
-# The compact outline's released layout (release 1.6) was built with the 1.0 GHz block's settings of that time,
-# which the block changed in release 1.10 (run r35); the outline keeps them and its layout byte for byte.
-set table_read_guide {}
-set east_strip_density {}
-set hold_margin 2.6
-set macro_clock_tree {}

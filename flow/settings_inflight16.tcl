@@ -10,8 +10,9 @@ set frozen_core_height 142.560
 # With the 1.0 GHz block's density of 0.70 and routability aim of 0.9, the global route ended 6 tracks over
 # the capacity it may use, on 6 scattered edges; a density of 0.65 with an aim of 0.85 ends with none, and
 # context 28's retire registers, split off their gate at 0.70, come back within 28.4 ps of the flops' mean at
-# SS in place of 48.4 (run r19).
-set place_density 0.65
+# SS in place of 48.4 (run r19). With release 1.11's retire the global route ended 5 tracks over at the stage, 4 of
+# them among the retire's pick registers, and 1 at 0.62 (run r36).
+set place_density 0.62
 set routability_target 0.85
 
 # macros
@@ -39,8 +40,8 @@ set spare_keepouts {174.5 65.0 179.5 113.8}
 # place of the one nearest it on the placement's estimate (run r19).
 set eco_reference_extracted 1
 
-# The derivative's released layout (release 1.4) was built with the 1.0 GHz block's settings of that time, which
-# the block changed in release 1.10 (run r35); the derivative keeps them and its layout byte for byte.
+# The 1.0 GHz block's settings before release 1.10. With the block's release 1.10 values the ECO stage found the
+# clock root buffer at its largest size and still over the slew bound (run r36).
 set table_read_guide {}
 set scan_swap_keep_groups 0
 set channel_density 55
