@@ -1,25 +1,33 @@
 -- Count-bank read-modify-write pipeline and retire of armavir-rte, one rule per clock edge
 
 const
+  -- With 2 the model holds several runs between R1 and R3. Disable and flush are then left out,
+  -- because with them the run does not finish in 15 minutes.
+  CONTEXTS: 1;
   INFLIGHT: 2;
   BANKS: 2;
-  WORDS: 1;
+  WORDS: CONTEXTS * INFLIGHT / BANKS;
   PORTS: 2;
   CHILDREN: 2;
   SEGMENTS: 5;
+  SECOND_SEGMENTS: 2;
   QUEUE: 2;
-  MODE_STEPS: true;
+  ENTRIES: 3;
+  MODE_STEPS: CONTEXTS = 1;
   MAX_RUN: 2;
   DUPLICATES: 1;
   DRAIN_CYCLES: 20;
 
   -- readings of the retire stages that fail, kept to show the counterexamples
   LITERAL_PICK: false;
+  PICK_BESIDE_ENTRIES: false;
   TAG_FROM_LATEST_AT_CAPTURE: false;
 
 type
+  context_t: 0..CONTEXTS-1;
   seq_t: 0..SEGMENTS-1;
   count_t: 0..SEGMENTS;
+  tag_t: 0..CONTEXTS*SEGMENTS-1;
   slot_t: 0..INFLIGHT-1;
   bank_t: 0..BANKS-1;
   word_t: 0..WORDS-1;
@@ -27,24 +35,28 @@ type
   child_t: 0..CHILDREN-1;
   remaining_t: 0..CHILDREN;
   run_t: 1..MAX_RUN;
+  entry_index_t: 0..ENTRIES-1;
   child_mask_t: array [child_t] of boolean;
 
-  -- the tag of segment s is s itself, written with it at issue
+  -- words belong to one context, and the tag names context and segment
   count_word_t: record
     poison: boolean;
     seq: seq_t;
+    tag: tag_t;
     remaining: remaining_t;
     outstanding: child_mask_t;
   end;
 
   ack_t: record
     valid: boolean;
+    context: context_t;
     seq: seq_t;
     bits: child_mask_t;
   end;
 
   issue_t: record
     valid: boolean;
+    context: context_t;
     seq: seq_t;
     children: remaining_t;
     aborted: boolean;
@@ -68,14 +80,16 @@ type
     word: word_t;
     value: count_word_t;
     completion: boolean;
+    completion_context: context_t;
     completion_seq: seq_t;
     landing: issue_t;
   end;
 
   latest_t: record
     valid: boolean;
+    context: context_t;
     seq: seq_t;
-    tag: seq_t;
+    tag: tag_t;
   end;
 
   bank_state_t: record
@@ -89,22 +103,34 @@ type
     latest: latest_t;
   end;
 
-  phase_t: enum { EMPTY, IN_HAND, TAG_WAIT, TAG_READ, TAG_GOT };
-
-  run_state_t: record
-    phase: phase_t;
+  -- R1 pick register, valid for one cycle
+  pick_t: record
+    valid: boolean;
+    context: context_t;
     newest: seq_t;
     length: run_t;
     aborted: boolean;
-    tag: seq_t;
+  end;
+
+  phase_t: enum { REQUEST, DATA, READY };
+
+  -- R2 entry, kept in load order with the oldest first
+  entry_t: record
+    phase: phase_t;
+    context: context_t;
+    newest: seq_t;
+    length: run_t;
+    aborted: boolean;
+    tag: tag_t;
   end;
 
   upstream_t: record
     valid: boolean;
+    context: context_t;
     newest: seq_t;
     length: run_t;
     aborted: boolean;
-    tag: seq_t;
+    tag: tag_t;
   end;
 
   -- what really happened to one segment, for the checks only
@@ -121,28 +147,36 @@ var
   port_in: array [port_t] of ack_t;
   crossbar: array [port_t] of ack_t;
   round_robin: port_t;
-  next: count_t;
-  oldest: count_t;
-  done: array [slot_t] of boolean;
-  aborted: array [slot_t] of boolean;
-  armed: array [slot_t] of boolean;
-  run: run_state_t;
+  next: array [context_t] of count_t;
+  oldest: array [context_t] of count_t;
+  done: array [context_t] of array [slot_t] of boolean;
+  aborted: array [context_t] of array [slot_t] of boolean;
+  armed: array [context_t] of array [slot_t] of boolean;
+  last: context_t;
+  r1: pick_t;
+  entry: array [entry_index_t] of entry_t;
+  entry_count: 0..ENTRIES;
   holding: upstream_t;
   upstream: upstream_t;
-  upstream_next: count_t;
-  history: array [seq_t] of history_t;
+  upstream_next: array [context_t] of count_t;
+  history: array [context_t] of array [seq_t] of history_t;
   duplicates_left: 0..DUPLICATES;
   mode: mode_t;
   quiet: 0..DRAIN_CYCLES;
 
-function bank_of(s: count_t): bank_t;
+function budget(c: context_t): count_t;
 begin
-  return s % BANKS;
+  return c = 0 ? SEGMENTS : SECOND_SEGMENTS;
 end;
 
-function word_of(s: count_t): word_t;
+function bank_of(c: context_t; s: count_t): bank_t;
 begin
-  return (s / BANKS) % WORDS;
+  return (s + c) % BANKS;
+end;
+
+function word_of(c: context_t; s: count_t): word_t;
+begin
+  return (c * INFLIGHT + s % INFLIGHT) / BANKS;
 end;
 
 function slot_of(s: count_t): slot_t;
@@ -150,9 +184,17 @@ begin
   return s % INFLIGHT;
 end;
 
--- children per segment: two, none, one, then two again
-function children_of(s: seq_t): remaining_t;
+function tag_of(c: context_t; s: seq_t): tag_t;
 begin
+  return c * SEGMENTS + s;
+end;
+
+-- children per segment, two, none, one and two again in context 0, and one and none in context 1
+function children_of(c: context_t; s: seq_t): remaining_t;
+begin
+  if c != 0 then
+    return s = 0 ? 1 : 0;
+  end;
   switch s % 4
   case 0, 3:
     return 2;
@@ -163,10 +205,10 @@ begin
   end;
 end;
 
-function all_sent_acked(s: seq_t): boolean;
+function all_sent_acked(c: context_t; s: seq_t): boolean;
 begin
   for k: child_t do
-    if history[s].sent[k] & !history[s].acked[k] then
+    if history[c][s].sent[k] & !history[c][s].acked[k] then
       return false;
     end;
   end;
@@ -230,6 +272,7 @@ var w: count_word_t;
 begin
   w.poison := false;
   w.seq := i.seq;
+  w.tag := tag_of(i.context, i.seq);
   w.remaining := i.children;
   for k: child_t do
     w.outstanding[k] := k < i.children;
@@ -264,50 +307,122 @@ begin
 end;
 
 -- forget a retired segment once no ack of it is left to send
-procedure forget(s: seq_t);
+procedure forget(c: context_t; s: seq_t);
 begin
-  if s < oldest & mask_empty(history[s].pending) & (duplicates_left = 0 | mask_empty(history[s].acked)) then
+  if s < oldest[c] & mask_empty(history[c][s].pending)
+     & (duplicates_left = 0 | mask_empty(history[c][s].acked)) then
     for k: child_t do
-      history[s].sent[k] := false;
-      history[s].acked[k] := false;
+      history[c][s].sent[k] := false;
+      history[c][s].acked[k] := false;
     end;
   end;
 end;
 
 -- R0
-procedure set_done(s: seq_t);
+procedure set_done(c: context_t; s: seq_t);
 var slot: slot_t;
 begin
   slot := slot_of(s);
-  if !armed[slot] then
+  if !armed[c][slot] then
     -- late completion of a freed slot, dropped and counted
     return;
   end;
-  assert oldest <= s & s < next "completion reaches a newer segment";
-  if done[slot] then
-    assert aborted[slot] "second completion of a segment that was not flushed";
+  assert oldest[c] <= s & s < next[c] "completion reaches a newer segment";
+  if done[c][slot] then
+    assert aborted[c][slot] "second completion of a segment that was not flushed";
     return;
   end;
-  assert all_sent_acked(s) "segment completes before all its children acked";
-  done[slot] := true;
+  assert all_sent_acked(c, s) "segment completes before all its children acked";
+  done[c][slot] := true;
 end;
 
-procedure clear_run();
+-- R1 pick rule
+function context_ready(c: context_t): boolean;
 begin
-  run.phase := EMPTY;
-  undefine run.newest;
-  undefine run.length;
-  undefine run.aborted;
-  undefine run.tag;
+  if !(oldest[c] < next[c] & done[c][slot_of(oldest[c])]) then
+    return false;
+  end;
+  if LITERAL_PICK then
+    return true;
+  end;
+  if r1.valid & r1.context = c then
+    return false;
+  end;
+  if PICK_BESIDE_ENTRIES then
+    return true;
+  end;
+  for i: entry_index_t do
+    if i < entry_count then
+      if entry[i].context = c then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function tag_reader(b: bank_t): boolean;
+begin
+  for i: entry_index_t do
+    if i < entry_count then
+      if entry[i].phase = DATA & bank_of(entry[i].context, entry[i].newest) = b then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+procedure clear_r1();
+begin
+  r1.valid := false;
+  undefine r1.context;
+  undefine r1.newest;
+  undefine r1.length;
+  undefine r1.aborted;
+end;
+
+procedure remove_entry(i: entry_index_t);
+begin
+  for j: entry_index_t do
+    if i <= j & j < ENTRIES - 1 then
+      entry[j] := entry[j + 1];
+    end;
+  end;
+  undefine entry[ENTRIES - 1];
+  entry_count := entry_count - 1;
 end;
 
 procedure clear_upstream(var u: upstream_t);
 begin
   u.valid := false;
+  undefine u.context;
   undefine u.newest;
   undefine u.length;
   undefine u.aborted;
   undefine u.tag;
+end;
+
+-- R3 capture into the holding register, moving oldest and freeing the slots at the same edge
+procedure capture_run(c: context_t; newest: seq_t; length: run_t; abort: boolean; tag: tag_t);
+begin
+  assert !holding.valid "run reaches a full holding register";
+  holding.valid := true;
+  holding.context := c;
+  holding.newest := newest;
+  holding.length := length;
+  holding.aborted := abort;
+  holding.tag := tag;
+  assert newest + 1 = oldest[c] + length "run does not start at oldest";
+  for t: seq_t do
+    if oldest[c] <= t & t <= newest then
+      assert armed[c][slot_of(t)] & done[c][slot_of(t)] "retire of a slot that is not armed and done";
+      done[c][slot_of(t)] := false;
+      aborted[c][slot_of(t)] := false;
+      armed[c][slot_of(t)] := false;
+    end;
+  end;
+  oldest[c] := newest + 1;
 end;
 
 procedure clear_read_stage(var r: read_stage_t);
@@ -328,6 +443,7 @@ begin
   undefine m.word;
   undefine m.value;
   m.completion := false;
+  undefine m.completion_context;
   undefine m.completion_seq;
   undefine m.landing;
   m.landing.valid := false;
@@ -336,6 +452,7 @@ end;
 procedure clear_ack(var a: ack_t);
 begin
   a.valid := false;
+  undefine a.context;
   undefine a.seq;
   undefine a.bits;
 end;
@@ -350,15 +467,38 @@ begin
   return true;
 end;
 
-procedure clock(issue: boolean; up_ready: boolean; mode_step: boolean);
-var old_run: run_state_t;
+function retire_busy(): boolean;
+begin
+  if r1.valid | entry_count > 0 | holding.valid | upstream.valid then
+    return true;
+  end;
+  for c: context_t do
+    if oldest[c] < next[c] then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+procedure clock(issue: boolean; issuer: context_t; up_ready: boolean; mode_step: boolean);
 var old_holding: upstream_t;
-var old_oldest: count_t;
-var in_hand: boolean;
-var hand_tag: seq_t;
+var hold_free: boolean;
 var pick: boolean;
+var pick_context: context_t;
+var pick_oldest: count_t;
 var length: 0..MAX_RUN;
 var abort: boolean;
+var in_hand: boolean;
+var cut: boolean;
+var hand_tag: tag_t;
+var first: seq_t;
+var chosen: 0..ENTRIES;
+var r1_chosen: boolean;
+var tag_request: array [bank_t] of boolean;
+var tag_request_word: array [bank_t] of word_t;
+var answers: 0..BANKS;
+var tag: tag_t;
+var c: context_t;
 var s: count_t;
 var b: bank_t;
 var w: word_t;
@@ -367,37 +507,36 @@ var written_word: array [bank_t] of word_t;
 var written_value: array [bank_t] of count_word_t;
 var landing: modify_stage_t;
 var stage: read_stage_t;
-var entry: ack_t;
+var request: ack_t;
 var moved: array [port_t] of boolean;
 var bank_used: array [bank_t] of boolean;
 var p: port_t;
-var slot_taken: array [bank_t] of boolean;
 var item: issue_t;
 begin
   -- drain watchdog: with every ack presented and up_ready high, issued segments retire
   if up_ready & !issue & !mode_step & !port_in[0].valid & !port_in[1].valid
-     & (forall t: seq_t do mask_empty(history[t].pending) end)
-     & (oldest < next | run.phase != EMPTY | holding.valid | upstream.valid) then
+     & (forall x: context_t do forall t: seq_t do mask_empty(history[x][t].pending) end end)
+     & retire_busy() then
     assert quiet < DRAIN_CYCLES - 1 "issued segments do not drain";
     quiet := quiet + 1;
   else
     quiet := 0;
   end;
 
-  old_run := run;
   old_holding := holding;
-  old_oldest := oldest;
+  hold_free := !holding.valid | !upstream.valid | up_ready;
 
   -- R4 upstream register
   if upstream.valid & up_ready then
-    assert upstream.newest + 1 = upstream_next + upstream.length "cumulative ack out of order or repeated";
-    assert upstream.tag = upstream.newest "cumulative ack carries another segment's tag";
+    c := upstream.context;
+    assert upstream.newest + 1 = upstream_next[c] + upstream.length "cumulative ack out of order or repeated";
+    assert upstream.tag = tag_of(c, upstream.newest) "cumulative ack carries another segment's tag";
     for t: seq_t do
-      if upstream_next <= t & t <= upstream.newest then
-        assert upstream.aborted | all_sent_acked(t) "completed upstream before all children acked";
+      if upstream_next[c] <= t & t <= upstream.newest then
+        assert upstream.aborted | all_sent_acked(c, t) "completed upstream before all children acked";
       end;
     end;
-    upstream_next := upstream.newest + 1;
+    upstream_next[c] := upstream.newest + 1;
     clear_upstream(upstream);
   end;
   if !upstream.valid & old_holding.valid then
@@ -405,55 +544,170 @@ begin
     clear_upstream(holding);
   end;
 
-  -- R1 pick, from the state before this edge
-  pick := !old_holding.valid
-          & (old_run.phase = EMPTY
-             | LITERAL_PICK & (old_run.phase = IN_HAND | old_run.phase = TAG_GOT))
-          & oldest < next & done[slot_of(oldest)];
-  in_hand := false;
-  undefine hand_tag;
+  -- R1 round robin pick, from the state before this edge
+  pick := false;
+  undefine pick_context;
+  for i: context_t do
+    c := (last + 1 + i) % CONTEXTS;
+    if hold_free & !pick & context_ready(c) then
+      pick := true;
+      pick_context := c;
+    end;
+  end;
+  length := 0;
+  undefine pick_oldest;
+  undefine abort;
   if pick then
-    abort := aborted[slot_of(oldest)];
-    length := 0;
-    s := oldest;
-    while length < MAX_RUN & s < next & done[slot_of(s)] & aborted[slot_of(s)] = abort do
+    c := pick_context;
+    pick_oldest := oldest[c];
+    abort := aborted[c][slot_of(oldest[c])];
+    s := oldest[c];
+    while length < MAX_RUN & s < next[c] & done[c][slot_of(s)] & aborted[c][slot_of(s)] = abort do
       length := length + 1;
       s := s + 1;
     end;
-    s := oldest + length - 1;
-    b := bank_of(s);
-    if bank[b].latest.valid & bank[b].latest.seq = s then
+  end;
+
+  -- tag in hand for the run in R1, or the run cut to its oldest segment
+  in_hand := false;
+  cut := false;
+  undefine hand_tag;
+  if r1.valid then
+    c := r1.context;
+    b := bank_of(c, r1.newest);
+    first := r1.newest + 1 - r1.length;
+    if bank[b].latest.valid & bank[b].latest.context = c & bank[b].latest.seq = r1.newest then
       in_hand := true;
       hand_tag := bank[b].latest.tag;
+    else
+      for bb: bank_t do
+        if bank[bb].latest.valid & bank[bb].latest.context = c & bank[bb].latest.seq = first then
+          in_hand := true;
+          cut := true;
+          hand_tag := bank[bb].latest.tag;
+        end;
+      end;
     end;
   end;
 
-  -- R3 capture into the holding register; oldest moves in the same edge
-  if old_run.phase = IN_HAND | old_run.phase = TAG_GOT then
-    assert !holding.valid "run reaches a full holding register";
-    holding.valid := true;
-    holding.newest := old_run.newest;
-    holding.length := old_run.length;
-    holding.aborted := old_run.aborted;
-    if TAG_FROM_LATEST_AT_CAPTURE & old_run.phase = IN_HAND then
-      holding.tag := bank[bank_of(old_run.newest)].latest.tag;
-    else
-      holding.tag := old_run.tag;
-    end;
-    assert old_run.newest + 1 = oldest + old_run.length "run does not start at oldest";
-    for t: seq_t do
-      if oldest <= t & t <= old_run.newest then
-        assert armed[slot_of(t)] & done[slot_of(t)] "retire of a slot that is not armed and done";
-        done[slot_of(t)] := false;
-        aborted[slot_of(t)] := false;
-        armed[slot_of(t)] := false;
+  -- tag reads: requests pending in the banks, answers from A3
+  for bb: bank_t do
+    tag_request[bb] := false;
+    undefine tag_request_word[bb];
+  end;
+  for i: entry_index_t do
+    if i < entry_count then
+      b := bank_of(entry[i].context, entry[i].newest);
+      if entry[i].phase = REQUEST then
+        tag_request[b] := true;
+        tag_request_word[b] := word_of(entry[i].context, entry[i].newest);
+      elsif entry[i].phase = DATA then
+        assert bank[b].read_stage.tag_read "tag read does not return";
       end;
     end;
-    oldest := old_run.newest + 1;
-    clear_run();
   end;
-  for t: seq_t do
-    forget(t);
+
+  -- Every answering bank drives the one tag bus, so two answers in one cycle would merge.
+  answers := 0;
+  for bb: bank_t do
+    if bank[bb].read_stage.tag_read then
+      assert tag_reader(bb) "tag read without a run";
+      answers := answers + 1;
+    end;
+  end;
+  assert answers <= 1 "two tag reads answer in one cycle";
+
+  -- R3 choice: oldest entry with its tag, then R1
+  chosen := ENTRIES;
+  for i: entry_index_t do
+    if chosen = ENTRIES & i < entry_count then
+      if entry[i].phase != REQUEST then
+        chosen := i;
+      end;
+    end;
+  end;
+  r1_chosen := hold_free & chosen = ENTRIES & r1.valid & in_hand;
+
+  -- R3 capture
+  if hold_free & chosen < ENTRIES then
+    c := entry[chosen].context;
+    b := bank_of(c, entry[chosen].newest);
+    if entry[chosen].phase = DATA then
+      tag := bank[b].read_stage.tag_data.tag;
+    elsif isundefined(entry[chosen].tag) then
+      -- only with TAG_FROM_LATEST_AT_CAPTURE
+      tag := bank[b].latest.tag;
+    else
+      tag := entry[chosen].tag;
+    end;
+    capture_run(c, entry[chosen].newest, entry[chosen].length, entry[chosen].aborted, tag);
+  elsif r1_chosen then
+    if cut then
+      capture_run(r1.context, first, 1, r1.aborted, hand_tag);
+    else
+      capture_run(r1.context, r1.newest, r1.length, r1.aborted, hand_tag);
+    end;
+  end;
+
+  -- R2 entries step on, and a tag that arrives while the holding register is busy is kept
+  for i: entry_index_t do
+    if i < entry_count & !(hold_free & chosen = i) then
+      if entry[i].phase = REQUEST then
+        entry[i].phase := DATA;
+      elsif entry[i].phase = DATA then
+        entry[i].phase := READY;
+        entry[i].tag := bank[bank_of(entry[i].context, entry[i].newest)].read_stage.tag_data.tag;
+      end;
+    end;
+  end;
+  if hold_free & chosen < ENTRIES then
+    remove_entry(chosen);
+  end;
+
+  -- R1 run that is not captured moves into a free entry
+  if r1.valid & !r1_chosen then
+    assert entry_count < ENTRIES "no free entry for the run leaving R1";
+    entry[entry_count].context := r1.context;
+    entry[entry_count].aborted := r1.aborted;
+    if cut then
+      entry[entry_count].newest := first;
+      entry[entry_count].length := 1;
+    else
+      entry[entry_count].newest := r1.newest;
+      entry[entry_count].length := r1.length;
+    end;
+    if in_hand then
+      entry[entry_count].phase := READY;
+      if TAG_FROM_LATEST_AT_CAPTURE then
+        undefine entry[entry_count].tag;
+      else
+        entry[entry_count].tag := hand_tag;
+      end;
+    else
+      entry[entry_count].phase := REQUEST;
+      undefine entry[entry_count].tag;
+    end;
+    entry_count := entry_count + 1;
+    clear_r1();
+  end;
+  if r1_chosen then
+    clear_r1();
+  end;
+
+  -- R1 register
+  if pick then
+    assert !r1.valid "R1 register overwritten";
+    r1.valid := true;
+    r1.context := pick_context;
+    r1.newest := pick_oldest + length - 1;
+    r1.length := length;
+    r1.aborted := abort;
+    last := pick_context;
+  end;
+  for x: context_t do
+    for t: seq_t do
+      forget(x, t);
+    end;
   end;
 
   -- banks: A5 write and R0, A4 modify, arbiter into A3
@@ -469,16 +723,22 @@ begin
       undefine written_value[bb];
     end;
     if landing.completion then
-      set_done(landing.completion_seq);
+      bank[bb].latest.valid := true;
+      bank[bb].latest.context := landing.completion_context;
+      bank[bb].latest.seq := landing.completion_seq;
+      bank[bb].latest.tag := landing.value.tag;
+      set_done(landing.completion_context, landing.completion_seq);
     end;
     if landing.landing.valid then
-      armed[slot_of(landing.landing.seq)] := true;
+      c := landing.landing.context;
+      armed[c][slot_of(landing.landing.seq)] := true;
       if landing.landing.children = 0 then
-        done[slot_of(landing.landing.seq)] := true;
-        aborted[slot_of(landing.landing.seq)] := landing.landing.aborted;
+        done[c][slot_of(landing.landing.seq)] := true;
+        aborted[c][slot_of(landing.landing.seq)] := landing.landing.aborted;
         bank[bb].latest.valid := true;
+        bank[bb].latest.context := c;
         bank[bb].latest.seq := landing.landing.seq;
-        bank[bb].latest.tag := landing.landing.seq;
+        bank[bb].latest.tag := tag_of(c, landing.landing.seq);
       end;
     end;
 
@@ -487,53 +747,43 @@ begin
     if stage.kind = ACK then
       if ack_matches(stage.data, stage.ack) then
         bank[bb].modify_stage.write := true;
-        bank[bb].modify_stage.word := word_of(stage.ack.seq);
+        bank[bb].modify_stage.word := word_of(stage.ack.context, stage.ack.seq);
         bank[bb].modify_stage.value := modified(stage.data, stage.ack);
         if mask_empty(bank[bb].modify_stage.value.outstanding) then
           bank[bb].modify_stage.completion := true;
+          bank[bb].modify_stage.completion_context := stage.ack.context;
           bank[bb].modify_stage.completion_seq := stage.ack.seq;
-          bank[bb].latest.valid := true;
-          bank[bb].latest.seq := stage.ack.seq;
-          bank[bb].latest.tag := stage.data.seq;
         end;
       end;
     elsif stage.kind = ISSUE then
       bank[bb].modify_stage.write := true;
-      bank[bb].modify_stage.word := word_of(stage.issue.seq);
+      bank[bb].modify_stage.word := word_of(stage.issue.context, stage.issue.seq);
       bank[bb].modify_stage.value := issue_word(stage.issue);
       bank[bb].modify_stage.landing := stage.issue;
     end;
-    if stage.tag_read then
-      assert run.phase = TAG_READ "tag read without a run";
-      run.phase := TAG_GOT;
-      run.tag := stage.tag_data.seq;
-    end;
 
     clear_read_stage(bank[bb].read_stage);
-    slot_taken[bb] := false;
-    if run.phase = TAG_WAIT & bank_of(run.newest) = bb then
-      w := word_of(run.newest);
+    if tag_request[bb] then
+      w := tag_request_word[bb];
       bank[bb].read_stage.tag_read := true;
       bank[bb].read_stage.tag_data := read_word(bb, w, written[bb], written_word[bb], written_value[bb]);
       check_read(bb, w, bank[bb].read_stage.tag_data);
-      run.phase := TAG_READ;
     end;
     if bank[bb].issue_slot.valid then
-      w := word_of(bank[bb].issue_slot.seq);
+      w := word_of(bank[bb].issue_slot.context, bank[bb].issue_slot.seq);
       bank[bb].read_stage.kind := ISSUE;
       bank[bb].read_stage.issue := bank[bb].issue_slot;
       bank[bb].reference[w] := issue_word(bank[bb].issue_slot);
       undefine bank[bb].issue_slot;
       bank[bb].issue_slot.valid := false;
-      slot_taken[bb] := true;
-    elsif !bank[bb].read_stage.tag_read & bank[bb].queue_count > 0 then
-      entry := bank[bb].queue[0];
-      w := word_of(entry.seq);
+    elsif !tag_request[bb] & bank[bb].queue_count > 0 then
+      request := bank[bb].queue[0];
+      w := word_of(request.context, request.seq);
       bank[bb].read_stage.kind := ACK;
-      bank[bb].read_stage.ack := entry;
+      bank[bb].read_stage.ack := request;
       bank[bb].read_stage.data := read_word(bb, w, written[bb], written_word[bb], written_value[bb]);
       check_read(bb, w, bank[bb].read_stage.data);
-      bank[bb].reference[w] := modified(bank[bb].reference[w], entry);
+      bank[bb].reference[w] := modified(bank[bb].reference[w], request);
       for i: 0..QUEUE-2 do
         bank[bb].queue[i] := bank[bb].queue[i+1];
       end;
@@ -552,20 +802,21 @@ begin
   for i: 0..PORTS-1 do
     p := (round_robin + i) % PORTS;
     if crossbar[p].valid & !moved[p] then
-      b := bank_of(crossbar[p].seq);
+      b := bank_of(crossbar[p].context, crossbar[p].seq);
       if bank[b].queue_count < QUEUE & !bank_used[b] then
         bank_used[b] := true;
-        entry := crossbar[p];
+        request := crossbar[p];
         moved[p] := true;
         for q: port_t do
-          if !moved[q] & crossbar[q].valid & crossbar[q].seq = entry.seq then
+          if !moved[q] & crossbar[q].valid & crossbar[q].context = request.context
+             & crossbar[q].seq = request.seq then
             for k: child_t do
-              entry.bits[k] := entry.bits[k] | crossbar[q].bits[k];
+              request.bits[k] := request.bits[k] | crossbar[q].bits[k];
             end;
             moved[q] := true;
           end;
         end;
-        bank[b].queue[bank[b].queue_count] := entry;
+        bank[b].queue[bank[b].queue_count] := request;
         bank[b].queue_count := bank[b].queue_count + 1;
       end;
     end;
@@ -587,52 +838,39 @@ begin
     end;
   end;
 
-  -- R1 register
-  if pick then
-    assert run.phase = EMPTY "R1 register overwritten";
-    run.newest := old_oldest + length - 1;
-    run.length := length;
-    run.aborted := abort;
-    if in_hand then
-      run.phase := IN_HAND;
-      run.tag := hand_tag;
-    else
-      run.phase := TAG_WAIT;
-      undefine run.tag;
-    end;
-  end;
-
   -- I5 issue into the bank's issue slot
   if issue then
-    b := bank_of(next);
+    c := issuer;
+    b := bank_of(c, next[c]);
     assert !bank[b].issue_slot.valid "issue slot still full";
     item.valid := true;
-    item.seq := next;
-    item.aborted := mode = DISABLED | mode = FLUSHED;
+    item.context := c;
+    item.seq := next[c];
+    item.aborted := c = 0 & (mode = DISABLED | mode = FLUSHED);
     if item.aborted then
       item.children := 0;
     else
-      item.children := children_of(next);
+      item.children := children_of(c, next[c]);
     end;
     for k: child_t do
-      history[next].sent[k] := k < item.children;
-      history[next].pending[k] := k < item.children;
-      history[next].acked[k] := false;
+      history[c][next[c]].sent[k] := k < item.children;
+      history[c][next[c]].pending[k] := k < item.children;
+      history[c][next[c]].acked[k] := false;
     end;
     bank[b].issue_slot := item;
-    next := next + 1;
+    next[c] := next[c] + 1;
   end;
 
-  -- disable, flush and enable again
+  -- disable, flush and enable again, context 0 only
   if mode_step then
     switch mode
     case SENDING:
       mode := DISABLED;
     case DISABLED:
       for slot: slot_t do
-        if armed[slot] & !done[slot] then
-          done[slot] := true;
-          aborted[slot] := true;
+        if armed[0][slot] & !done[0][slot] then
+          done[0][slot] := true;
+          aborted[0][slot] := true;
         end;
       end;
       mode := FLUSHED;
@@ -645,14 +883,15 @@ begin
 end;
 
 -- children present acks on the ports between edges
-ruleset p: port_t; s: seq_t; k: child_t do
+ruleset p: port_t; c: context_t; s: seq_t; k: child_t do
   rule "child presents ack"
-    !port_in[p].valid & (p = 0 | port_in[0].valid) & history[s].pending[k]
+    !port_in[p].valid & (p = 0 | port_in[0].valid) & history[c][s].pending[k]
   ==>
   begin
-    history[s].pending[k] := false;
-    history[s].acked[k] := true;
+    history[c][s].pending[k] := false;
+    history[c][s].acked[k] := true;
     port_in[p].valid := true;
+    port_in[p].context := c;
     port_in[p].seq := s;
     for j: child_t do
       port_in[p].bits[j] := j = k;
@@ -661,12 +900,13 @@ ruleset p: port_t; s: seq_t; k: child_t do
 
   -- late duplicates are left to the message model; here only the same-cycle one on port 1
   rule "child presents a duplicate"
-    p = 1 & !port_in[1].valid & port_in[0].valid & port_in[0].seq = s & port_in[0].bits[k]
-    & duplicates_left > 0
+    p = 1 & !port_in[1].valid & port_in[0].valid & port_in[0].context = c & port_in[0].seq = s
+    & port_in[0].bits[k] & duplicates_left > 0
   ==>
   begin
     duplicates_left := duplicates_left - 1;
     port_in[p].valid := true;
+    port_in[p].context := c;
     port_in[p].seq := s;
     for j: child_t do
       port_in[p].bits[j] := j = k;
@@ -674,13 +914,13 @@ ruleset p: port_t; s: seq_t; k: child_t do
   end;
 end;
 
-ruleset issue: boolean; up_ready: boolean; mode_step: boolean do
+ruleset issue: boolean; issuer: context_t; up_ready: boolean; mode_step: boolean do
   rule "clock edge"
-    (!issue | next < SEGMENTS & next - oldest < INFLIGHT)
+    (issue & next[issuer] < budget(issuer) & next[issuer] - oldest[issuer] < INFLIGHT | !issue & issuer = 0)
     & (!mode_step | MODE_STEPS & mode = SENDING | mode = FLUSHED | mode = DISABLED & flush_may_act())
   ==>
   begin
-    clock(issue, up_ready, mode_step);
+    clock(issue, issuer, up_ready, mode_step);
   end;
 end;
 
@@ -705,28 +945,33 @@ begin
     clear_ack(crossbar[p]);
   end;
   round_robin := 0;
-  next := 0;
-  oldest := 0;
-  for slot: slot_t do
-    done[slot] := false;
-    aborted[slot] := false;
-    armed[slot] := false;
-  end;
-  clear_run();
-  clear_upstream(holding);
-  clear_upstream(upstream);
-  upstream_next := 0;
-  for s: seq_t do
-    for k: child_t do
-      history[s].sent[k] := false;
-      history[s].acked[k] := false;
-      history[s].pending[k] := false;
+  for c: context_t do
+    next[c] := 0;
+    oldest[c] := 0;
+    for slot: slot_t do
+      done[c][slot] := false;
+      aborted[c][slot] := false;
+      armed[c][slot] := false;
+    end;
+    upstream_next[c] := 0;
+    for s: seq_t do
+      for k: child_t do
+        history[c][s].sent[k] := false;
+        history[c][s].acked[k] := false;
+        history[c][s].pending[k] := false;
+      end;
     end;
   end;
+  last := CONTEXTS - 1;
+  clear_r1();
+  undefine entry;
+  entry_count := 0;
+  clear_upstream(holding);
+  clear_upstream(upstream);
   duplicates_left := DUPLICATES;
   mode := SENDING;
   quiet := 0;
 end;
 
 invariant "upstream never runs ahead of retire"
-  upstream_next <= oldest;
+  forall c: context_t do upstream_next[c] <= oldest[c] end;
