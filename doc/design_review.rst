@@ -269,3 +269,13 @@ that shows it closed; the runs are under ``runs/``.
      - medium
      - A new layout is now judged against the released one row by row: it must meet every target that the released layout meets, and be no worse than the released layout in a row that it misses, so that a layout that is better on an open row is not held back by that row. Under that rule d3 is release 1.10's 1.0 GHz layout; its settings are in ``flow/settings.tcl``, and a clean clone rebuilds it with d3's figures. The global-route row stays in ``signoff/pending``, narrowed to the new layout's 1 / 0 / 2.
      - The clean-clone build and ``make signoff SIGNOFF_FLAGS=--record`` (SIGNOFF PASS figures equal to d3's), the release runs of all four configurations and the drill's sign-off on the new layout (run r35)
+   * - RR-24
+     - Retire picked no context while a run waited for its tag read. R1 held each run through the two cycles of its tag read, so a run without its tag in hand cost three cycles. With child windows of 1, once ``up_ready`` had been held low every run needed a tag read and the block stayed at 333 segments per 1000 cycles for as long as the traffic lasted.
+     - high
+     - A run spends one cycle in R1. One that is not captured there waits in one of three R2 entries for its tag read and the holding register, and R1 picks in every cycle in which the holding register is free, never a context with a run in R1 or R2. The holding register takes the oldest waiting run first.
+     - ``test=backpressure`` (1000 segments per 1000 cycles before and after the stall), ``test=workload``; the ``count_pipeline`` model (run r36)
+   * - RR-25
+     - The retire's ``tag_read_returns`` assertion fired during a scan shift. The clock gates take ``scan_en`` as their test enable, so every gated register loads its next state in a shift, and a run waiting for its tag sees its context change.
+     - medium
+     - The design's assertions are off while ``test_mode`` is high, which covers the shift and the capture cycles, as well as in reset.
+     - ``test=reset`` (a shift and capture under traffic, then a reset; run r36)

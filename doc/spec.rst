@@ -230,7 +230,8 @@ Stage  Name                     Work
 R0     done set                 completions from A4 set ``done``; an issue write with nothing to
                                 wait for sets ``done`` when it lands
 R1     pick                     one context with its oldest slot done; run length; tag in hand?
-R2     tag read                 only when the run's newest tag is not in hand (two cycles)
+R2     run entries              three entries; a tag read when the run's newest tag is not in
+                                hand (two cycles); a run waits here for the holding register
 R3     hold                     cumulative ack captured in the holding register; ``oldest`` moves
                                 and the run's slots are freed in this cycle
 R4     upstream                 ``up_*`` output register, shared with configuration read data
@@ -239,13 +240,21 @@ R4     upstream                 ``up_*`` output register, shared with configurat
 Each count bank keeps its latest completion (context, sequence number, tag). The tag is in hand when the
 run's newest segment is that bank's latest completion.
 
-R1 picks only while the holding register is free, and never a context whose run is still in R1 or R2, so
-it always sees ``oldest`` and ``done`` after the previous run of that context has been captured. R1 copies a
-tag that is in hand into its own register, because the bank's latest completion can change before R3. An
-issue write that completes a segment at landing (no child, or aborted) also becomes its bank's latest
-completion. ``oldest`` moves, and the slots become reusable, in the
-cycle in which the run is captured in the holding register. Backpressure on ``up_*`` therefore never lets
-a new segment overwrite the count word of a tag that is still to be sent.
+R1 picks in every cycle in which the holding register is free, and never a context whose run is in R1 or
+R2, so it always sees ``oldest`` and ``done`` after the previous run of that context has been captured. A run
+spends one cycle in R1. If the holding register does not take it there, it moves to a free R2 entry, where it
+reads its tag in two cycles when the tag is not in hand and then waits until the holding register takes it.
+Meanwhile R1 goes on picking other contexts, so a tag read costs latency but no throughput. The holding
+register takes the oldest waiting entry first and the run in R1 last. R1 picks at most one run a cycle, and a
+run is captured in every cycle in which the holding register is free and some run has its tag, so at most
+three runs are past the pick and three entries are enough. Tag reads of one bank may come in consecutive
+cycles, one a cycle.
+
+R1 copies a tag that is in hand into the run's entry, because the bank's latest completion can change before
+R3. An issue write that completes a segment at landing (no child, or aborted) also becomes its bank's latest
+completion. ``oldest`` moves, and the slots become reusable, in the cycle in which the run is captured in the
+holding register. Backpressure on ``up_*`` therefore never lets a new segment overwrite the count word of a
+tag that is still to be sent.
 
 Latency without contention, with ``up_ready`` high:
 
