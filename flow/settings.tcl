@@ -179,8 +179,9 @@ set clock_max_skew 45
 set clock_cluster_size {}
 set clock_cluster_diameter {}
 # price of power in area for placement and repair (percent of area for 1% of power); empty keeps the default
-# 2: placement lines registers up for their clock, and repair prices power (run r12)
-set area_per_power 2
+# 2: placement lines registers up for their clock, and repair prices power (run r12). 3 with release 1.11's
+# retire: 13.28 mW of standard-cell power against 13.36 at 2, and the global route clean at the stage (run r36)
+set area_per_power 3
 # price of period in area (percent of area for 1% of period); empty keeps the default
 set area_per_period {}
 # Hold margin from the layout's own extraction (make hold-margin): 4.6 ps on the placement of release 1.8's

@@ -18,11 +18,10 @@ set table_read_guide {1.0 -2.0 14.0 2.0}
 set scan_swap_keep_groups 1
 
 # placement
-# With the block's density of 0.70 and aim of 0.9, the grade's global route ended one track over on one edge at
-# the stage and its setup at +20.0 ps in the flow's final timing. At 0.65 with an aim of 0.85, as in the
-# derivative, the stage ends clean and setup at +28.5 ps (run r36).
-set place_density 0.65
-set routability_target 0.85
+# Placement and repair price power at 3, as in the 1.0 GHz block: 14.96 mW of standard-cell power against 15.55 at
+# 2, and the global route clean at the stage. Placing at 0.65 with an aim of 0.85 also cleared the stage but drew
+# 15.57 mW (run r36).
+set area_per_power 3
 # The partial blockages hold a channel to its share of the placer's aim, so the child-row channels at 55% of 0.70
 # stood at 24 to 38% while the band ran at 55 to 71%. Channels at 70% take cells out of the band; the east strip
 # stays at 55%, since its pin edge is full (run r29).

@@ -28,6 +28,8 @@ set scan_swap_keep_groups 1
 # Channels held to 70% rather than 55% let the placer aim at 0.70, and the global route ends clean (run r25).
 set channel_density 70
 set place_density 0.70
+# Placement and repair price power as the 1.0 GHz block did before release 1.11 (run r36).
+set area_per_power 2
 
 # clock tree
 set macro_clock_upsize 2

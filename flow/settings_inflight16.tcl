@@ -14,6 +14,8 @@ set frozen_core_height 142.560
 # them among the retire's pick registers, and 1 at 0.62 (run r36).
 set place_density 0.62
 set routability_target 0.85
+# Placement and repair price power as the 1.0 GHz block did before release 1.11 (run r36).
+set area_per_power 2
 
 # macros
 # The 128x64 register file's supply rails on M4 end 48 nm inside its pin edge, half as far in as the 64x64's, so a
