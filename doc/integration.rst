@@ -8,9 +8,9 @@ on the south edge and returns cumulative acks to the engine on the west edge. Cl
 on the north edge. Ports, packets and registers are in :doc:`interface`, the design and its budgets in
 :doc:`spec`, and the floorplan in :doc:`floorplan`.
 
-Every figure below names the run that gave it. Run r35 is the whole sign-off of the 1.0 GHz block's layout
-of release 1.10 (``runs/r35_release_1_10.rst``); run r14 was that of release 1.2's layout, which it replaces.
-Figures that rest on the typical-only macro views are marked as estimates.
+Every figure below names the run that gave it. Run r36 is the whole sign-off of release 1.11's layouts of all
+four configurations (``runs/r36_release_1_11.rst``). Figures that rest on the typical-only macro views are marked
+as estimates.
 
 Neighbours and pins
 -------------------
@@ -28,11 +28,12 @@ Interface                          Edge    Neighbour                       Budge
 
 The budget is the time outside the block, in the neighbour and the wire, and it applies to the handshake
 signal running the other way too. Every input but ``up_ready`` is registered in the block's first stage, and
-every output comes from a register. ``up_ready`` reaches retire's clock gates through the free signals of the
-upstream and holding registers and retire's capture and pick. The block keeps the rest of the cycle (the
-Block column) for its own part of each port path. Ports are timed with a ``BUFx4_ASAP7_75t_L`` driving every
-input and loads of 5 fF on the west and south outputs and 10 fF on the lanes. The stretch and layers of each
-pin group are in :doc:`floorplan`, and ``flow/pin_order.txt`` gives the place of every pin.
+every output comes from a register. ``up_ready`` reaches retire's clock gates and per-context registers
+through the free signals of the upstream and holding registers and retire's capture and pick. The block keeps
+the rest of the cycle (the Block column) for its own part of each port path. Ports are timed with a
+``BUFx4_ASAP7_75t_L`` driving every input and loads of 5 fF on the west and south outputs and 10 fF on the
+lanes. The stretch and layers of each pin group are in :doc:`floorplan`, and ``flow/pin_order.txt`` gives the
+place of every pin.
 
 The chip's wires cannot cross the block. Its abstract view blocks M1 to M9 over the whole outline, because
 the block uses every one of them (cells and signals on M1 to M7, the grid up to M9).
@@ -62,87 +63,84 @@ tree of their own from the same pin, built to lead the registers (below). The po
 clock arrival at the block's registers, so for tree balancing the chip should treat the ``clk`` pin as a sink
 whose insertion delay is that mean.
 
-Clock tree of run r35 at the registers on port paths (3,589 of them), func mode, in ps. The shift mode uses
-the same tree and gives the same figures. Source: the project's skew check on run r35
+Clock tree of run r36 at the registers on port paths (3,761 of them), func mode, in ps. The shift mode uses
+the same tree and gives the same figures. Source: the project's skew check on run r36
 (``build/checks/skew/func_*.rpt`` and ``shift_*.rpt`` of ``make clock-skew``).
 
 ==========================================  ======  ======  ======
 Figure                                      SS      TT      FF
 ==========================================  ======  ======  ======
-insertion delay, earliest port register     273.9   195.7   152.4
-insertion delay, latest port register       291.1   210.2   165.4
-insertion delay, mean of port registers     282.6   203.3   159.3
-skew between port registers                 17.2    14.5    13.0
-port register farthest from the flop mean   10.5    7.7     6.6
-skew over all 12,495 flops (53 spares)      22.7    18.4    18.3
-mean insertion delay, the 18 macros         219.4   159.1   125.3
-worst transition at a clock tree pin        60.1    49.4    45.3
+insertion delay, earliest port register     258.7   188.2   148.6
+insertion delay, latest port register       289.6   208.3   164.8
+insertion delay, mean of port registers     278.5   201.9   158.8
+skew between port registers                 30.9    20.1    16.2
+port register farthest from the flop mean   16.8    11.4    8.5
+skew over all 12,719 flops (53 spares)      30.9    22.2    20.1
+mean insertion delay, the 18 macros         208.1   150.4   118.1
+worst transition at a clock tree pin        60.4    49.5    45.2
 ==========================================  ======  ======  ======
 
 The macros are clocked ahead of the registers on purpose (:doc:`spec`, section Clocking). Sign-off's
-timing run on the same layout (``report.json`` of run r35) puts the clock arrival that the budgets count
-from at 279.1, 201.7 and 158.6 ps at SS, TT and FF. The constraints
+timing run on the same layout (``report.json`` of run r36) puts the clock arrival that the budgets count
+from at 274.6, 199.2 and 157.0 ps at SS, TT and FF. The constraints
 hold every pin of the tree to a transition of 65 ps in both modes (``set_max_transition -clock_path``), and
-sign-off's bar is 60 ps at the clock pins at TT, where run r35 has 37.7 ps. The worst pin at SS is the input
-of the macro tree's root buffer, at 60.1 ps. These figures assume ``clk`` driven by a ``BUFx4_ASAP7_75t_L``,
+sign-off's bar is 60 ps at the clock pins at TT, where run r36 has 35.9 ps. The worst pin at SS is the input
+of a leaf buffer of the register tree, at 60.4 ps. These figures assume ``clk`` driven by a ``BUFx4_ASAP7_75t_L``,
 like every input, and a slower edge at the pin adds to the insertion delay.
 
 Macro clock tree
 ~~~~~~~~~~~~~~~~
 
-Since release 1.10 the 34 macro clock pins (two for each register file, one for each table) hang behind
-their 34 clock gates on a tree of their own, and the register tree's root starts behind two BUFx12f delay
-cells, so that the macro pins are clocked a set time ahead of the registers (:doc:`spec`, section Clocking).
-Figures of run r35's layout with sign-off's parasitics, in ps (``make macro-clock``, a timer session at each
-corner):
+The 34 macro clock pins (two for each register file, one for each table) hang behind their 34 clock gates on
+a tree of their own, and the register tree's root starts behind BUFx12f delay cells, so that the macro pins are
+clocked a set time ahead of the registers (:doc:`spec`, section Clocking). Figures of run r36's layout with
+sign-off's parasitics, in ps (``make macro-clock``, a timer session at each corner):
 
 ==========================================  ================  ================
 Figure                                      SS                FF
 ==========================================  ================  ================
-registers (12,495), insertion min / mean    268.7 / 279.1     150.3 / 158.6
-registers, insertion max                    289.1             168.6
-macro clock pins (34), min / mean           205.4 / 219.6     116.8 / 125.7
-macro clock pins, max                       230.1             133.0
-macros' lead, mean to mean                  59.5              32.9
-clock port load, pins / wire (fF)           3.4-4.5 / 10.1    4.4-5.4 / 10.1
-worst setup slack at a macro gate's enable  +133.1            +514.0
+registers (12,719), insertion min / mean    258.1 / 274.6     147.1 / 157.0
+registers, insertion max                    287.9             168.1
+macro clock pins (34), min / mean           190.7 / 209.9     106.7 / 119.6
+macro clock pins, max                       225.4             129.3
+macros' lead, mean to mean                  64.7              37.4
+clock port load, pins / wire (fF)           3.4-4.5 / 6.1     4.4-5.4 / 6.1
+worst setup slack at a macro gate's enable  +118.0            +503.8
 ==========================================  ================  ================
 
-The clock port has two loads, the BUFx12f at the root of each tree (``clock_root_delay9448`` and
-``macro_clock_root``), about 72 um below the pin near the core's middle, so the chip's clock net sees some
-14.5 fF at SS (pins and wire). The Liberty models carry it: 14.46 fF at SS and 15.37 fF at FF on ``clk``,
-where release 1.2's layout, with one root, had 10.10 fF at SS. A macro clock gate's enable is launched by a register on the
-register tree and captured at a gate clocked about 60 ps earlier at SS, so those paths lose that time; the
-worst is the parent table's gate, from the I4 stage's ``i4_diff`` register, with +133.1 ps at SS. The macro
-clock pins spread over 24.7 ps at SS, and their inputs took 356 of the block's 519 hold-repair cells.
+The clock port has two loads, the BUFx12f at the root of each tree (``clock_root_delay8398`` and
+``macro_clock_root``), so the chip's clock net sees 9.5 to 10.6 fF at SS and 10.5 to 11.5 fF at FF (pins and
+wire). The Liberty models carry this load on ``clk``. A macro clock gate's enable is launched by a register on
+the register tree and captured at a gate clocked about 60 ps earlier at SS, so those paths lose that time. The
+worst is child bank 7's read gate, from the I4 stage's ``i4_second`` register, with +118.0 ps at SS. The macro
+clock pins spread over 34.7 ps at SS, and their inputs took 296 of the block's 838 hold-repair cells.
 
 Port budgets
 ------------
 
 Every interface meets its budget. The table gives the worst slack of each interface's port paths in run
-r35, func mode, in ps, with setup at SS and hold at FF, the worse of the two hold corners. Source:
-``make port-slack``, a timer session on the final layout with sign-off's parasitics of run r35 and
+r36, func mode, in ps, with setup at SS and hold at FF, the worse of the two hold corners. Source:
+``make port-slack``, a timer session on the final layout with sign-off's parasitics of run r36 and
 ``constraints/armavir_rte_func.sdc``, one search for the inputs and one for the outputs of each interface.
 
 =============  ========  ============  ===========  =============================================
 Interface      Budget    Setup, SS     Hold, FF     Worst setup path
 =============  ========  ============  ===========  =============================================
-west, in       400       +64.9         +6.4         ``up_ready`` to a retire clock gate
-west, out      400       +148.9        +54.6        reset synchronizer to ``up_valid``
-east, in       550       +70.5         +17.1        ``lane2_ready`` to a lane buffer clock gate
-east, out      550       +114.7        +47.8        reset synchronizer to ``lane2_valid``
-south, in      500       +129.3        +4.1         ``ack0_valid`` to an ack port clock gate
-south, out     500       +104.0        +82.4        reset synchronizer to ``ack1_ready``
+west, in       400       +68.2         +6.4         ``up_ready`` to a retire clock gate
+west, out      400       +167.8        +60.1        reset synchronizer to ``up_valid``
+east, in       550       +60.3         +11.1        ``lane1_ready`` to a lane buffer clock gate
+east, out      550       +138.4        +52.8        lane 0 data register to ``lane0_data[120]``
+south, in      500       +139.6        +4.5         ``ack3_valid`` to an ack port clock gate
+south, out     500       +157.2        +84.0        reset synchronizer to ``ack3_ready``
 =============  ========  ============  ===========  =============================================
 
-Over the whole block, sign-off's timing in run r35 gives a worst setup slack of +40.3 ps at SS (count bank
-3's macro read into its read-modify-write register ``a4_data[63]``, an estimate because it runs through a
-macro) and a worst hold slack of +4.1 ps at FF in func mode (``ack3_data[63]`` into an ack port register). The
-hold repair works every end up to a margin of 4.6 ps beyond the constraints' uncertainty and OCV, so several
-port inputs end a few ps above the limit; the constraints' 8 ps hold uncertainty is still behind them. The port
-registers sit within 10.5 ps of the flops' mean clock arrival at SS (the
-project's limit is 50 ps), so a neighbour that times its side against that mean sees every port register
-close to it.
+Over the whole block, sign-off's timing in run r36 gives a worst setup slack of +45.6 ps at SS (count bank
+3's forwarding select ``a4_write`` into its read-modify-write register ``a4_data[63]``) and a worst hold slack
+of +4.5 ps at FF in func mode (count bank 7's ``tag_pending_word[0]`` into the scan input of a register of
+count bank 6). The hold repair works every end up to a margin of 4.6 ps beyond the constraints' uncertainty and
+OCV, so several port inputs end a few ps above the limit, with the constraints' 8 ps hold uncertainty still
+behind them. The port registers sit within 16.8 ps of the flops' mean clock arrival at SS (the project's limit
+is 50 ps), so a neighbour that times its side against that mean sees every port register close to it.
 
 Reset
 -----
@@ -167,7 +165,7 @@ every input                               no transfer, since every valid and rea
 ``rst_n`` drops them at once. A valid that is high when ``rst_n`` falls goes low without a transfer, so the
 neighbours should be reset together with the block. The constraints bound every path from ``rst_n`` at
 1,000 ps in func mode, the neighbour's budget included for a path to an output (met in sign-off's timing
-of run r35), and at 7,000 ps in the shift mode. There is no hold check on ``rst_n``.
+of run r36), and at 7,000 ps in the shift mode. There is no hold check on ``rst_n``.
 
 A reset disables every context, clears every count, flag and counter and sets TIMEOUT to 4096. The SRAMs are
 not reset, so the engine must configure each context again. It must also pick first sequence numbers far
@@ -178,14 +176,14 @@ Scan
 ----
 
 Every flop but the two synchronizer flops is a scan flop, stitched into 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. In run r35 the chains hold 12,440 flops, stitched after the clock tree in the order of
-its leaves. The 53 spare flops (:doc:`spec`, section Spare cells) are in no chain; a register that a
-metal-only fix builds in one has no scan access. Chains 0 to 7 have 778 flops and chains 8 to 15
-have 777, and chains 8 to 15 invert the data once on the way, so their bits come out inverted. Loading a
-pattern therefore takes 778 shift cycles, 7.78 us at 100 MHz. Source: ``scripts/scan_chains.py`` on the
-routed netlist of run r35 (the chain table that ``make scan-shift`` writes). The scan shift check on that
-netlist shifts 1,560 cycles and compares 12,520 bits, every bit that has passed through a whole chain
-(16 x 1,560 less the 12,440 flops).
+``scan_out[i]``. In run r36 the chains hold 12,664 flops, stitched after the clock tree in the order of
+its leaves. The 53 spare flops (:doc:`spec`, section Spare cells) are in no chain, and a register that a
+metal-only fix builds in one has no scan access. Chains 0 to 7 have 792 flops and chains 8 to 15
+have 791. Chains 0, 1 and 8 to 15 invert the data once on the way, so their bits come out inverted. Loading a
+pattern therefore takes 792 shift cycles, 7.92 us at 100 MHz. Source: ``scripts/scan_chains.py`` on the
+routed netlist of run r36 (the chain table that ``make scan-shift`` writes). The scan shift check on that
+netlist shifts 1,588 cycles and compares 12,744 bits, every bit that has passed through a whole chain
+(16 x 1,588 less the 12,664 flops).
 
 ``test_mode`` must be high for the whole scan test. ``scan_en`` is high to shift and low to capture, and it
 is also the test enable of every clock gate, so every register is clocked while shifting. Shift and capture
@@ -197,16 +195,16 @@ cycle, every functional port. The minimum delays are 0, so hold is checked at ev
 derivation is in :doc:`spec`, section "Port budgets".
 
 ====================================  ==========  ==========  ==========
-Figure, shift mode, run r35            SS          TT          FF
+Figure, shift mode, run r36            SS          TT          FF
 ====================================  ==========  ==========  ==========
-setup slack, worst endpoint            +3,588 ps   +3,713 ps   +3,785 ps
-hold slack, worst endpoint             +18.4 ps    +10.6 ps    +4.1 ps
+setup slack, worst endpoint            +3,597 ps   +3,718 ps   +3,787 ps
+hold slack, worst endpoint             +13.3 ps    +8.9 ps     +4.5 ps
 ====================================  ==========  ==========  ==========
 
-Source: sign-off's timing in run r35 (``report.json``). The scan inputs reach the first flop of each chain
+Source: sign-off's timing in run r36 (``report.json``). The scan inputs reach the first flop of each chain
 through a delay cell, because through a plain buffer that path missed hold by up to 19 ps
-(``runs/r08_shift_mode.rst``): in place of the port buffer where the first flop is near, and beside the
-first flop, behind the port buffer, where it is far (6 of the 16 chains in run r35).
+(``runs/r08_shift_mode.rst``). The delay cell takes the place of the port buffer where the first flop is near,
+and stands beside the first flop, behind the port buffer, where it is far.
 
 Power
 -----
@@ -215,17 +213,17 @@ The supply pins are the block's M9 straps, VDD and VSS alternating, running the 
 (:doc:`floorplan`, table "Supply pins"). The drop figures below assume that the chip feeds every strap.
 
 =================================  ===============================================
-Figure, run r35                    Value
+Figure, run r36                    Value
 =================================  ===============================================
-power on the workload, TT          109.3 mW (estimate)
+power on the workload, TT          109.6 mW (estimate)
 of which macros                    96.3 mW, 52.0 of it the full-load allowance
-standard cells                     12.97 mW, 3.74 of it the clock tree
+standard cells                     13.28 mW, 3.79 of it the clock tree
 static drop, VDD                   0.97% (6.81 mV), at child bank 4
-static drop, VSS                   0.92% (6.44 mV), at child bank 3
+static drop, VSS                   0.92% (6.45 mV), at child bank 3
 limit, each rail                   2% of the supply
 =================================  ===============================================
 
-Both figures come from sign-off's power and IR checks in run r35. The power is an estimate because the
+Both figures come from sign-off's power and IR checks in run r36. The power is an estimate because the
 macro views are typical only. The drop is the block's own, fed at all of its M9 straps. The chip adds its
 own grid, bump and package drop on top, so the block's share of the chip's 2% is still to be agreed.
 
@@ -248,11 +246,11 @@ Hand-off views
        kit's fakeram views ship no layout
    * - abstract
      - ``armavir_rte.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``, so every layer the block uses is blocked over the whole
-       outline
+     - the layout tool's abstract writer with every occupied layer blocked, so every layer the block uses is
+       blocked over the whole outline
    * - timing, SS, TT and FF
      - ``armavir_rte_SS.lib``, ``armavir_rte_TT.lib``, ``armavir_rte_FF.lib``
-     - ``write_timing_model`` in one session per corner, from the func constraints without
+     - the timer's model writer in one session per corner, from the func constraints without
        ``set_driving_cell``, on the propagated tree and the corner's SPEF (estimates)
    * - netlist
      - ``armavir_rte.v``
@@ -264,12 +262,13 @@ Hand-off views
      - ``armavir_rte_func.sdc``, ``armavir_rte_shift.sdc``
      - copies of ``constraints/``
 
-Against the routed layout at SS (``make views-ports``, run r35), the SS model's setup and hold figures agree
-within 0.7 ps at each interface's worst pin (``lane2_ready`` setup), and within 15.4 ps at every input pin
-(``in_valid`` hold). Its clock-to-output arcs carry no derate, since the chip's timer applies its own; with the
-5% derates put on them they lie within 5.8 ps of the layout's at every output (``lane1_valid``). The timing models cover the func mode only. The constraints set the port budgets with ``at_mean_arrival``
-from the sign-off helper (``/opt/signoff/sdc.tcl``), which the chip's timer needs as well, or the budgets
-must be restated against the clock with the block's mean insertion delay added.
+Against the routed layout at SS (``make views-ports``, run r36), the SS model's setup and hold figures agree
+with the layout's within 14.9 ps at every input pin (``in_valid`` hold). Its clock-to-output arcs carry no
+derate, since the chip's timer applies its own. With the 5% derates put on them they lie within 5.7 ps of the
+layout's at every output (``up_valid``). The timing models cover the func mode only. The constraints set the
+port budgets with ``at_mean_arrival`` from the sign-off helper (``/opt/signoff/sdc.tcl``), which the chip's
+timer needs as well, or the budgets must be restated against the clock with the block's mean insertion delay
+added.
 
 1.1 GHz speed grade
 -------------------
@@ -279,61 +278,64 @@ The grade ``armavir_rte_1100mhz`` has the pins, outline, macro places and abstra
 0.909 ns, and its neighbours keep their share of the shorter cycle (:doc:`spec`, section Speed grades). Its
 views come from ``make views GRADE=1100mhz`` into ``build/armavir_rte_1100mhz/views/``, named
 ``armavir_rte_1100mhz*``, and its Liberty models are committed as ``views/armavir_rte_1100mhz_SS.lib``,
-``_TT.lib`` and ``_FF.lib``. The cell in them is still ``armavir_rte``. Every figure below is from run r31
-(``runs/r31_table_read_guide.rst``), the grade's release 1.8 layout, beside run r35 of the 1.0 GHz block.
+``_TT.lib`` and ``_FF.lib``. The cell in them is still ``armavir_rte``. Every figure below is from run r36
+(``runs/r36_release_1_11.rst``), the grade's release 1.11 layout, beside the 1.0 GHz block's of the same run.
 
 =============  ====================  ====================  =============================================
 Interface      Budget, 1.0 / 1.1     Setup, SS / hold, FF  Worst setup path, grade
 =============  ====================  ====================  =============================================
-west, in       400 / 364             +61.5 / +3.5          ``up_ready`` to a retire clock gate
-west, out      400 / 364             +147.4 / +55.4        reset synchronizer to ``in_ready``
-east, in       550 / 500             +59.4 / +11.7         ``lane1_ready`` to a lane buffer clock gate
-east, out      550 / 500             +102.5 / +46.5        reset synchronizer to ``lane3_valid``
-south, in      500 / 455             +85.7 / +5.9          ``ack1_valid`` to an ack port clock gate
-south, out     500 / 455             +121.7 / +76.4        reset synchronizer to ``ack1_ready``
+west, in       400 / 364             +38.4 / +2.8          ``up_ready`` to a retire ``oldest_q`` register
+west, out      400 / 364             +139.7 / +51.6        reset synchronizer to ``up_valid``
+east, in       550 / 500             +46.2 / +14.1         ``lane3_ready`` to a lane buffer clock gate
+east, out      550 / 500             +81.3 / +46.7         reset synchronizer to ``lane1_valid``
+south, in      500 / 455             +105.2 / +4.2         ``ack1_valid`` to an ack port clock gate
+south, out     500 / 455             +95.2 / +65.0         reset synchronizer to ``ack0_ready``
 =============  ====================  ====================  =============================================
 
 Every interface of the grade meets its budget. The table gives the worst slack of each interface's port
 paths in ps, setup at SS and hold at FF, from ``make port-slack GRADE=1100mhz`` on the grade's layout with
-sign-off's parasitics of run r31. Over the whole grade, sign-off gives +57.6 ps of setup at SS (count bank
-7's macro read into its ``miss_count`` registers) and +3.5 ps of hold at FF (``in_data[119]`` into an ingress
-register), so its highest clock at SS is 1.174 GHz, against 1.042 GHz for the 1.0 GHz block
-(``runs/r31_table_read_guide.rst``). Against the routed layout at SS (``make views-ports GRADE=1100mhz``), its SS
-model agrees within 1.0 ps at each interface's worst setup and hold pin and within 14.6 ps at every input pin
-(``in_valid`` hold); its clock-to-output arcs, with the constraints' derates put on them, lie within 2.4 ps of the
-layout's at every output.
+sign-off's parasitics of run r36. Over the whole grade, sign-off gives +21.9 ps of setup at SS (count bank
+3's macro read into its read-modify-write register ``a4_data[63]``, an estimate because it runs through a
+macro) and +2.8 ps of hold at FF (``in_data[81]`` into an ingress register), so its highest clock at SS is
+1.127 GHz, against 1.048 GHz for the 1.0 GHz block. Against the routed layout at SS (``make views-ports
+GRADE=1100mhz``), its SS model agrees within 7.6 ps at every input pin (``ack2_valid`` setup). Its
+clock-to-output arcs, with the constraints' derates put on them, lie within 3.0 ps of the layout's at every
+output.
 
 ==========================================  ===============  ===============  ===============
 Clock tree, func mode, ps                   SS, 1.0 / 1.1    TT, 1.0 / 1.1    FF, 1.0 / 1.1
 ==========================================  ===============  ===============  ===============
-insertion delay, mean of port registers     282.6 / 255.1    203.3 / 183.1    159.3 / 142.6
-skew between port registers                 17.2 / 38.0      14.5 / 24.1      13.0 / 19.6
-port register farthest from the flop mean   10.5 / 19.2      7.7 / 12.1       6.6 / 10.7
-skew over all flops (spares included)       22.7 / 38.0      18.4 / 25.5      18.3 / 22.0
-mean insertion delay, the 18 macros         219.4 / 222.5    159.1 / 160.3    125.3 / 125.4
-worst transition at a clock tree pin        60.1 / 59.7      49.4 / 45.1      45.3 / 40.5
+insertion delay, mean of port registers     278.5 / 259.2    201.9 / 185.8    158.8 / 144.4
+skew between port registers                 30.9 / 35.0      20.1 / 27.0      16.2 / 22.7
+port register farthest from the flop mean   16.8 / 20.2      11.4 / 17.1      8.5 / 14.5
+skew over all flops (spares included)       30.9 / 38.9      22.2 / 31.0      20.1 / 26.0
+mean insertion delay, the 18 macros         208.1 / 224.4    150.4 / 161.2    118.1 / 125.6
+worst transition at a clock tree pin        60.4 / 57.7      49.5 / 47.2      45.2 / 42.9
 ==========================================  ===============  ===============  ===============
 
-Source: the project's skew check (``make clock-skew GRADE=1100mhz``). The grade's macro clock step is bounded
-by the registers' skew (40 ps on the placement's estimate), so its macros are clocked 30.8 ps (SS) ahead of the
-flops' mean, less far than in release 1.3's grade (:doc:`spec`, section Clocking). Sign-off's timing of run r31
-puts the clock arrival that the budgets count from at 252.4, 181.6 and 142.0 ps at SS, TT and FF, and the slew
-at the clock pins at 35.4 ps at TT.
+Source: the project's skew check (``make clock-skew GRADE=1100mhz``). The grade keeps its macro clock gates on
+the register tree, and its macro clock step is bounded by the registers' skew (40 ps on the placement's
+estimate), so its macro clock pins lead the registers by 35.8 ps at SS and 19.3 ps at FF, mean to mean
+(``make macro-clock GRADE=1100mhz``). The clock port has one load, the tree's
+root buffer, and the chip's clock net sees 11.3 to 11.9 fF at SS. Sign-off's timing of run r36 puts the clock
+arrival that the budgets count from at 259.9, 186.3 and 144.6 ps at SS, TT and FF, and the slew at the clock
+pins at 37.7 ps at TT.
 
 ==========================================  ==========================  ==========================
-Power and drop, TT                          1.0 GHz (r35)               1.1 GHz grade (r31)
+Power and drop, TT                          1.0 GHz (r36)               1.1 GHz grade (r36)
 ==========================================  ==========================  ==========================
-power on the workload (estimate)            109.3 mW                    120.2 mW
+power on the workload (estimate)            109.6 mW                    120.7 mW
 of which macros                             96.3 mW (52.0 allowance)    105.7 mW (57.2 allowance)
-standard cells                              12.97 mW                    14.49 mW
-of which clock tree / leakage               3.74 / 0.10 mW              4.11 / 0.10 mW
-static drop, VDD                            0.97% (6.81 mV)             1.07% (7.49 mV)
-static drop, VSS                            0.92% (6.44 mV)             1.02% (7.11 mV)
+standard cells                              13.28 mW                    14.96 mW
+of which clock tree / leakage               3.79 / 0.10 mW              4.52 / 0.10 mW
+static drop, VDD                            0.97% (6.81 mV)             1.07% (7.48 mV)
+static drop, VSS                            0.92% (6.45 mV)             1.01% (7.08 mV)
 ==========================================  ==========================  ==========================
 
 The grade's macros are counted at 2.2 mW (single port) and 3.3 mW (1R1W) at full load, the 1.0 GHz figures
 scaled with the clock. In scan test the grade is the 1.0 GHz block's: the same chains, the same 100 MHz shift
-with the same tester budgets, and in run r31 +3,646 ps of setup and +3.5 ps of hold in the shift mode.
+with the same tester budgets, and in run r36 +3,655 ps of setup and +2.8 ps of hold in the shift mode.
+
 Derivative inflight16
 ---------------------
 
@@ -341,7 +343,8 @@ The derivative ``armavir_rte_inflight16`` keeps 16 segments in flight per contex
 Derivative inflight16). Its ports, packets, registers, clock, modes and port budgets are the 1.0 GHz block's,
 and so are its pin edges, layers and pin order. Its outline is larger, so it needs a place of its own in the
 chip's floorplan and its own abstract view, ``views/armavir_rte_inflight16.lef``. Every figure below is from
-run r20 (``runs/r20_inflight16_signoff.rst``), beside run r35 of the 1.0 GHz block.
+run r36 (``runs/r36_release_1_11.rst``), the derivative's release 1.11 layout, beside the 1.0 GHz block's of the
+same run.
 
 ==================  ==========================  ==========================
 Outline             1.0 GHz block               derivative
@@ -373,51 +376,52 @@ clock, test     north   78.156 to 98.640         83.340 to 106.384
 ==============  ======  =======================  =======================
 
 Every interface meets its budget. Worst slack of each interface's port paths in ps, setup at SS and hold at FF,
-from ``make port-slack DERIVATIVE=inflight16`` on the derivative's layout with sign-off's parasitics of run r20:
+from ``make port-slack DERIVATIVE=inflight16`` on the derivative's layout with sign-off's parasitics of run r36:
 
 =============  ========  ====================  =============================================
 Interface      Budget    Setup, SS / hold, FF  Worst setup path, derivative
 =============  ========  ====================  =============================================
-west, in       400       +81.0 / +20.2         ``up_ready`` to a retire clock gate
-west, out      400       +161.2 / +61.2        reset synchronizer to ``up_valid``
-east, in       550       +89.2 / +8.3          ``lane2_ready`` to a lane buffer clock gate
-east, out      550       +105.0 / +54.2        a lane buffer register to ``lane3_data[29]``
-south, in      500       +178.2 / +4.3         ``ack2_valid`` to an ack port clock gate
-south, out     500       +158.3 / +62.4        reset synchronizer to ``ack1_ready``
+west, in       400       +56.9 / +23.0         ``up_ready`` to a retire ``oldest_q`` register
+west, out      400       +176.5 / +51.4        reset synchronizer to ``up_valid``
+east, in       550       +73.6 / +13.4         ``lane2_ready`` to a lane buffer clock gate
+east, out      550       +79.4 / +47.9         reset synchronizer to ``lane2_valid``
+south, in      500       +135.9 / +4.4         ``ack0_valid`` to an ack port clock gate
+south, out     500       +76.5 / +77.4         reset synchronizer to ``ack1_ready``
 =============  ========  ====================  =============================================
 
-Over the whole derivative, sign-off gives +39.0 ps of setup at SS and +3.9 ps of hold at FF, so its highest
-clock at SS is 1.041 GHz. Against the routed layout at SS (``make views-ports DERIVATIVE=inflight16``), its SS
-model agrees within 0.2 ps at each interface's worst setup and hold pin and within 15.5 ps at every input pin
-(``ack1_data[58]`` hold); its clock-to-output arcs, with the constraints' derates put on them, lie within 5.4 ps
-of the layout's at every output.
+Over the whole derivative, sign-off gives +34.8 ps of setup at SS and +4.4 ps of hold at FF, so its highest
+clock at SS is 1.036 GHz. Against the routed layout at SS (``make views-ports DERIVATIVE=inflight16``), its SS
+model agrees within 15.1 ps at every input pin (``ack0_data[44]`` hold). Its clock-to-output arcs, with the
+constraints' derates put on them, lie within 5.6 ps of the layout's at every output.
 
 ==========================================  ===============  ===============  ===============
 Clock tree, func mode, ps                   SS, 1.0 / der.   TT, 1.0 / der.   FF, 1.0 / der.
 ==========================================  ===============  ===============  ===============
-insertion delay, mean of port registers     282.6 / 250.7    203.3 / 181.2    159.3 / 142.4
-skew between port registers                 17.2 / 56.2      14.5 / 47.6      13.0 / 43.1
-port register farthest from the flop mean   10.5 / 28.4      7.7 / 24.6       6.6 / 22.7
-skew over all flops (spares included)       22.7 / 57.0      18.4 / 47.9      18.3 / 43.7
-mean insertion delay, the 18 macros         219.4 / 188.9    159.1 / 137.5    125.3 / 109.0
-worst transition at a clock tree pin        60.1 / 59.1      49.4 / 49.3      45.3 / 45.5
+insertion delay, mean of port registers     278.5 / 268.7    201.9 / 193.0    158.8 / 150.4
+skew between port registers                 30.9 / 45.4      20.1 / 32.2      16.2 / 26.5
+port register farthest from the flop mean   16.8 / 23.8      11.4 / 17.2      8.5 / 14.3
+skew over all flops (spares included)       30.9 / 45.7      22.2 / 32.5      20.1 / 27.5
+mean insertion delay, the 18 macros         208.1 / 206.6    150.4 / 149.6    118.1 / 117.6
+worst transition at a clock tree pin        60.4 / 57.4      49.5 / 44.9      45.2 / 40.9
 ==========================================  ===============  ===============  ===============
 
 Source: the project's skew check on the derivative's layout (``make clock-skew DERIVATIVE=inflight16``),
-14,592 flops of which 5,125 are on port paths. Sign-off puts the port registers within 29.5 ps of the mean
-clock arrival at SS and the slew at the clock pins at 36.0 ps at TT. The derivative's tree is wider than the
-1.0 GHz block's, because it clocks 2,098 more registers over a larger die; it uses the macro clock advance
-with the driver upsizing of the 1.1 GHz grade (:doc:`spec`, section Clocking).
+14,819 flops of which 5,297 are on port paths. Sign-off puts the port registers within 22.2 ps of the mean
+clock arrival at SS and the slew at the clock pins at 37.5 ps at TT. The derivative's tree is wider than the
+1.0 GHz block's, because it clocks 2,075 more registers over a larger die. It keeps its macro clock gates on the
+register tree and uses the macro clock advance with the driver upsizing of the 1.1 GHz grade (:doc:`spec`,
+section Clocking), which clocks its macro pins 58.6 ps ahead of the registers at SS, mean to mean (``make
+macro-clock DERIVATIVE=inflight16``).
 
 ==========================================  ==========================  ==========================
-Power and drop, TT                          1.0 GHz (r35)               derivative (r20)
+Power and drop, TT                          1.0 GHz (r36)               derivative (r36)
 ==========================================  ==========================  ==========================
-power on the workload (estimate)            109.3 mW                    109.8 mW
+power on the workload (estimate)            109.6 mW                    110.2 mW
 of which macros                             96.3 mW (52.0 allowance)    96.4 mW (52.0 allowance)
-standard cells                              12.97 mW                    13.41 mW
-of which clock tree / leakage               3.74 / 0.10 mW              4.00 / 0.12 mW
+standard cells                              13.28 mW                    13.80 mW
+of which clock tree / leakage               3.79 / 0.10 mW              4.17 / 0.12 mW
 static drop, VDD                            0.97% (6.81 mV)             1.02% (7.12 mV)
-static drop, VSS                            0.92% (6.44 mV)             0.91% (6.39 mV)
+static drop, VSS                            0.92% (6.45 mV)             0.91% (6.38 mV)
 ==========================================  ==========================  ==========================
 
 The views come from ``make views DERIVATIVE=inflight16`` into ``build/armavir_rte_inflight16/views/``, named
@@ -425,8 +429,8 @@ The views come from ``make views DERIVATIVE=inflight16`` into ``build/armavir_rt
 the Liberty models are committed as ``views/armavir_rte_inflight16.lef`` and
 ``views/armavir_rte_inflight16_SS.lib``, ``_TT.lib`` and ``_FF.lib``; the cell in them is still ``armavir_rte``,
 so a chip holds either the 1.0 GHz block or the derivative under that name, not both. In scan test the
-derivative has 16 chains of 907 flops each, shifted at 100 MHz with the 1.0 GHz block's tester budgets
-(+3,557 ps of setup and +3.9 ps of hold in the shift mode). Its 78 spare clusters carry 1,014 cells.
+derivative has 16 chains of 921 or 922 flops, shifted at 100 MHz with the 1.0 GHz block's tester budgets
+(+3,633 ps of setup and +4.4 ps of hold in the shift mode). Its 78 spare clusters carry 1,014 cells.
 
 Compact outline
 ---------------
@@ -435,8 +439,9 @@ The compact outline ``armavir_rte_compact`` is the 1.0 GHz block in a smaller di
 outline). Its ports, packets, registers, clock, modes, port budgets, pin edges, layers and pin order are the
 1.0 GHz block's, and its cell in the views is ``armavir_rte`` too, so a chip holds one of the two. Its outline is
 smaller, so its pins stand at places of their own and it has its own abstract view,
-``views/armavir_rte_compact.lef``. Every figure below is from run r27 (``runs/r27_compact_signoff.rst``), beside
-run r35 of the 1.0 GHz block. The pins stand where release 1.5 put them.
+``views/armavir_rte_compact.lef``. Every figure below is from run r36 (``runs/r36_release_1_11.rst``), the
+compact outline's release 1.11 layout, beside the 1.0 GHz block's of the same run. The pins stand where release
+1.5 put them.
 
 ==================  ==========================  ==========================
 Outline             1.0 GHz block               compact
@@ -468,58 +473,59 @@ clock, test     north   78.156 to 98.640         74.652 to 93.520
 ==============  ======  =======================  =======================
 
 Every interface meets its budget. Worst slack of each interface's port paths in ps, setup at SS and hold at FF,
-from ``make port-slack OUTLINE=compact`` on the compact layout with sign-off's parasitics of run r27:
+from ``make port-slack OUTLINE=compact`` on the compact layout with sign-off's parasitics of run r36:
 
 =============  ========  ====================  =============================================
 Interface      Budget    Setup, SS / hold, FF  Worst setup path, compact
 =============  ========  ====================  =============================================
-west, in       400       +76.7 / +2.5          ``up_ready`` to a retire clock gate
-west, out      400       +185.2 / +56.8        reset synchronizer to ``up_valid``
-east, in       550       +77.1 / +16.0         ``lane2_ready`` to a lane buffer clock gate
-east, out      550       +95.6 / +50.4         lane 3 data register to ``lane3_data[22]``
-south, in      500       +118.2 / +3.8         ``ack3_valid`` to an ack port clock gate
-south, out     500       +129.9 / +68.0        reset synchronizer to ``ack1_ready``
+west, in       400       +80.3 / +4.4          ``up_ready`` to a retire clock gate
+west, out      400       +212.2 / +66.5        reset synchronizer to ``up_valid``
+east, in       550       +68.2 / +8.7          ``lane3_ready`` to a lane buffer clock gate
+east, out      550       +99.2 / +47.7         reset synchronizer to ``lane2_valid``
+south, in      500       +129.6 / +4.8         ``ack3_valid`` to an ack port clock gate
+south, out     500       +117.0 / +80.5        reset synchronizer to ``ack1_ready``
 =============  ========  ====================  =============================================
 
-Over the whole block, sign-off gives +38.6 ps of setup at SS and +2.5 ps of hold at FF, so its highest clock
-at SS is 1.040 GHz. Against the routed layout at SS (``make views-ports OUTLINE=compact``), its SS model agrees
-within 10.3 ps at each interface's worst setup and hold pin (``ack3_data[49]`` hold) and within 15.1 ps at
-every input pin (``in_valid`` hold); its clock-to-output arcs, with the constraints' derates put on them, lie
-within 5.5 ps of the layout's at every output.
+Over the whole block, sign-off gives +43.7 ps of setup at SS and +3.7 ps of hold at FF, so its highest clock
+at SS is 1.046 GHz. Against the routed layout at SS (``make views-ports OUTLINE=compact``), its SS model agrees
+within 13.9 ps at every input pin (``in_valid`` hold). Its clock-to-output arcs, with the constraints' derates
+put on them, lie within 2.4 ps of the layout's at every output.
 
 ==========================================  ===============  ===============  ===============
 Clock tree, func mode, ps                   SS, 1.0 / cmp.   TT, 1.0 / cmp.   FF, 1.0 / cmp.
 ==========================================  ===============  ===============  ===============
-insertion delay, mean of port registers     282.6 / 244.5    203.3 / 176.7    159.3 / 138.9
-skew between port registers                 17.2 / 32.7      14.5 / 24.2      13.0 / 22.1
-port register farthest from the flop mean   10.5 / 17.6      7.7 / 12.8       6.6 / 12.6
-skew over all flops (spares included)       22.7 / 37.6      18.4 / 28.4      18.3 / 25.7
-mean insertion delay, the 18 macros         219.4 / 201.4    159.1 / 145.8    125.3 / 114.7
-worst transition at a clock tree pin        60.1 / 60.6      49.4 / 48.6      45.3 / 45.3
+insertion delay, mean of port registers     278.5 / 302.2    201.9 / 217.9    158.8 / 170.7
+skew between port registers                 30.9 / 22.7      20.1 / 17.8      16.2 / 18.3
+port register farthest from the flop mean   16.8 / 14.9      11.4 / 10.1      8.5 / 10.2
+skew over all flops (spares included)       30.9 / 26.8      22.2 / 19.9      20.1 / 18.7
+mean insertion delay, the 18 macros         208.1 / 236.1    150.4 / 169.5    118.1 / 132.2
+worst transition at a clock tree pin        60.4 / 60.2      49.5 / 46.9      45.2 / 41.9
 ==========================================  ===============  ===============  ===============
 
-Source: the project's skew check on the compact layout (``make clock-skew OUTLINE=compact``), 12,494 flops of
-which 3,589 are on port paths. Sign-off puts the port registers within 16.9 ps of the mean clock arrival at SS
-and the slew at the clock pins at 36.8 ps at TT. The compact tree uses the macro clock advance with driver
-upsizing, bounded so that the flops stay within 40 ps of each other on the placement's estimate, so its macros
-are clocked 40.3 ps ahead of the flops' mean at SS, against 61.2 ps in the 1.0 GHz block on its macro tree.
+Source: the project's skew check on the compact layout (``make clock-skew OUTLINE=compact``), 12,718 flops of
+which 3,761 are on port paths. Sign-off puts the port registers within 13.9 ps of the mean clock arrival at SS
+and the slew at the clock pins at 37.1 ps at TT. The compact outline gives its macro clock gates a tree of their
+own, as the 1.0 GHz block does, so its macro clock pins lead the registers by 61.6 ps at SS and 36.3 ps at FF,
+mean to mean, against 64.7 and 37.4 ps in the 1.0 GHz block (``make macro-clock OUTLINE=compact``). The clock
+port drives the two roots over 10.2 fF of wire, 13.6 to 14.7 fF in all at SS, and the worst macro clock gate's
+enable keeps +97.5 ps of setup at SS.
 
 ==========================================  ==========================  ==========================
-Power and drop, TT                          1.0 GHz (r35)               compact (r27)
+Power and drop, TT                          1.0 GHz (r36)               compact (r36)
 ==========================================  ==========================  ==========================
-power on the workload (estimate)            109.3 mW                    109.2 mW
+power on the workload (estimate)            109.6 mW                    110.0 mW
 of which macros                             96.3 mW (52.0 allowance)    96.4 mW (52.0 allowance)
-standard cells                              12.97 mW                    12.80 mW
-of which clock tree / leakage               3.74 / 0.10 mW              3.64 / 0.11 mW
+standard cells                              13.28 mW                    13.64 mW
+of which clock tree / leakage               3.79 / 0.10 mW              4.08 / 0.10 mW
 static drop, VDD                            0.97% (6.81 mV)             0.92% (6.43 mV)
-static drop, VSS                            0.92% (6.44 mV)             0.93% (6.48 mV)
+static drop, VSS                            0.92% (6.45 mV)             0.92% (6.47 mV)
 ==========================================  ==========================  ==========================
 
 The views come from ``make views OUTLINE=compact`` into ``build/armavir_rte_compact/views/``, named
 ``armavir_rte_compact*``, built as the 1.0 GHz block's are (section Hand-off views); the abstract view and the
 Liberty models are committed as ``views/armavir_rte_compact.lef`` and ``views/armavir_rte_compact_SS.lib``,
-``_TT.lib`` and ``_FF.lib``. In scan test the compact outline is the 1.0 GHz block's: 16 chains of 777 or 778
-flops, shifted at 100 MHz with the same tester budgets (+3,620 ps of setup and +2.5 ps of hold in the shift
+``_TT.lib`` and ``_FF.lib``. In scan test the compact outline is the 1.0 GHz block's: 16 chains of 791 or 792
+flops, shifted at 100 MHz with the same tester budgets (+3,673 ps of setup and +3.7 ps of hold in the shift
 mode). Its 52 spare clusters carry 676 cells.
 
 Known limits
@@ -533,15 +539,15 @@ Known limits
   child fail silently. TIMEOUT is 4096 cycles after reset.
 * The ack latency bound of 6 cycles holds only when a bank's acks do not compete with issue writes in every
   cycle (:doc:`interface`, section "Requests that meet").
-* The global route of the released layout ends with one gcell edge one track over the capacity it may use at
-  the stage, with physical tracks free, on the context table's pin edge, and clean after the stage's repair;
-  detailed routing is clean (``runs/r35_release_1_10.rst``). The placement is at the edge of routing
-  capacity: of 32 probes of the clock tree step on it, 17 ended one or two tracks over at the stage, at 18
-  places (``runs/r33_macro_clock_tree.rst``). A change ahead of global routing should be judged there first.
+* The 1.0 GHz block's global route is clean at the stage and after the stage's repair, and detailed routing is
+  clean (run r36). The derivative's global route, beside the retire's pick registers, and the compact outline's,
+  in the strip under count bank 4, end one gcell edge one track over the capacity they may use at the stage,
+  with physical tracks free, and are clean after the stage's repair (``signoff/pending``). A change ahead of
+  global routing should be judged at that stage first.
 * The block carries 689 spare cells in 53 clusters for metal-only fixes (:doc:`spec`, section Spare cells;
   ``eco/README.rst``); a fix made with them leaves the base layers and the clock tree as they are, and a
-  register built in a spare flop has no scan access. Three spare flops sit on the ungated clock (clusters
-  c12, c49 and c51).
+  register built in a spare flop has no scan access. ``build/armavir_rte/cts/spare_clocks.txt`` gives the
+  clock leaf of each spare flop, so a fix can find those on the ungated clock.
 * The GDS has empty SRAM cells, so the chip must merge the macro layouts from wherever it takes them.
 
 Metal-only ECO
@@ -550,11 +556,15 @@ Metal-only ECO
 A fault found after the base masks are made can be mended in metal alone with the spare cells that the
 release carries (:doc:`spec`, section Spare cells). Such a fix rewires spares that already sit in the layout,
 so the cells, their places, the ports and the clock tree stay as released, and only M1 to M3 and their vias
-change. The project's ECO drill is the worked example below. It was first made on release 1.2's layout (run
-r15, ``runs/r15_eco_drill.rst``) and written anew for release 1.10's (run r35, ``runs/r35_release_1_10.rst``,
-section "The metal-only ECO drill on the new layout"); the figures below are run r35's. The drill's change
-makes TIMEOUT 8,192 after reset in place of 4,096, and adds a sticky register ``timeout_seen``, set when the
-window timeout fires and cleared only by reset, which status item 5 reads at bit [16].
+change. The project's ECO drill is the worked example below. A change list names the routed netlist's nets and
+spares, so the drill belongs to the layout that it was written for, release 1.10's 1.0 GHz layout. Its patch
+and change list in ``eco/`` run at commit c6bbe35, which builds that layout, and no drill was written for
+release 1.11's layouts. Every drill figure below is therefore run r35's, on release 1.10's layout
+(``runs/r35_release_1_10.rst``, section "The metal-only ECO drill on the new layout"), and stands as the record
+of that layout. The drill was first made on release 1.2's layout
+(run r15, ``runs/r15_eco_drill.rst``). Its change makes TIMEOUT 8,192 after reset in place of 4,096, and adds a
+sticky register ``timeout_seen``, set when the window timeout fires and cleared only by reset, which status
+item 5 reads at bit [16].
 
 1. Write the RTL change as a patch under ``eco/`` (the drill's is ``eco/drill.patch``). The released RTL and
    scripts are left as they are. ``make eco-drill`` copies ``rtl/`` to ``build/eco_drill/src/``, applies the
@@ -562,11 +572,12 @@ window timeout fires and cleared only by reset, which status item 5 reads at bit
    the reference for the equivalence check (50,626 cells against 50,185 for the release), and the
    layout gains none of its cells.
 
-2. Write the change list against the routed netlist of the release (``build/armavir_rte/final/final.v``),
-   in the format of ``eco/drill_changes.txt``. It has one statement a line and ``#`` comments. ``layers``
-   gives the layers of the new wires (M2-M3), ``use`` takes a free spare into service, ``net`` declares a
-   new net, and ``connect CELL PIN NET`` moves a pin onto a net. The part of the drill that makes bit 12 of
-   TIMEOUT reset to 0 reads::
+2. Write the change list against the routed netlist of the released layout
+   (``build/armavir_rte/final/final.v``, release 1.10's at commit c6bbe35), in the format of
+   ``eco/drill_changes.txt``. It has one statement a line and ``#`` comments. ``layers`` gives the layers of
+   the new wires (M2-M3), ``use`` takes a free spare into service, ``net`` declares a new net, and ``connect
+   CELL PIN NET`` moves a pin onto a net. The part of the drill that makes bit 12 of TIMEOUT reset to 0
+   reads::
 
        layers M2-M3
        use spare_c30_nor2_0
@@ -651,7 +662,7 @@ window timeout fires and cleared only by reset, which status item 5 reads at bit
    A respin of the drill therefore needs five new masks (M1, V1, M2, V2 and M3). The base layers and the
    twelve metal and via layers above M3 keep their masks.
 
-The timing of the drill's layout is close to that of the release. On sign-off's extraction the worst setup at
+The timing of the drill's layout is close to that of release 1.10's layout. On sign-off's extraction the worst setup at
 SS is +40.3 ps in both and the worst hold at FF +4.2 ps against +4.1 ps. On the stage's own extraction
 (``summary.txt``) the paths through the spares' nets have +33.0 ps of setup at SS and +58.2 ps of hold at FF.
 

@@ -373,11 +373,11 @@ enable flop that is set one cycle after the tree releases the logic. So:
 * outputs stay low until the logic behind them has left reset. With ``rst_n`` rising between edges 0 and
   1, ``in_ready`` and ``ackN_ready`` rise after edge 5 and the first transfer can happen at edge 6.
 
-The minimum reset length is 8 rising edges of ``clk`` with ``rst_n`` low. The tree reaches every flop by
-the third edge, so 8 leaves margin. A reset clears every flop: contexts are disabled, ``next`` and
-``oldest`` are 0, the done, aborted and armed bitmaps, child valid flags, count-word written flags, queues,
-lane buffers and counters are clear. The SRAMs are not reset; their contents are unusable until configuration writes them and the
-flags and armed bits make stale words harmless.
+The minimum reset length is 8 rising edges of ``clk`` with ``rst_n`` low. The tree reaches every flop by the
+third edge, so 8 leaves margin. A reset clears every flop: contexts are disabled, ``next`` and ``oldest`` are
+0, the done, aborted and armed bitmaps, child valid flags, count-word written flags, queues, lane buffers and
+counters are clear. The SRAMs are not reset; their contents are unusable until configuration writes them and
+the flags and armed bits make stale words harmless.
 
 In ``test_mode`` the synchronizer is bypassed, so that scan controls the reset.
 
@@ -452,38 +452,38 @@ release 1.0 (r11)                      2,048           2.56 ps          5.33 ps 
 release 1.1 (r13)                      1,425           5.23 ps          6.17 ps      +1.9 ps
 release 1.2, 1.0 GHz (r16)             1,900           4.07 ps          5.32 ps      +1.3 ps
 1.1 GHz grade (r16, r17)               1,272           1.19 ps          4.01 ps      +4.1 ps
-1.1 GHz grade, release 1.8 (r31)       1,183           2.97 ps          7.08 ps      +3.5 ps
-derivative inflight16 (r20)            1,640           2.97 ps          8.79 ps      +3.9 ps
 compact outline (r23)                  1,559           5.16 ps          8.05 ps      +1.6 ps
-compact outline (r27)                  1,076           2.83 ps          8.13 ps      +2.5 ps
-release 1.10, 1.0 GHz (r35)            1,396           3.19 ps          5.36 ps      +4.1 ps
+release 1.11, 1.0 GHz (r36)            1,347           2.74 ps          5.79 ps      +4.5 ps
+release 1.11, 1.1 GHz grade (r36)      1,568           3.41 ps          7.42 ps      +2.8 ps
+release 1.11, derivative (r36)         1,006           2.63 ps          4.19 ps      +4.4 ps
+release 1.11, compact outline (r36)    1,397           3.01 ps          11.68 ps     +3.7 ps
 =====================================  ==============  ===============  ===========  ===================
 
-The derivative and the compact outline use 2.6 ps. The grade uses 4.3 ps since release 1.8, derived on release
-1.7's candidate layout (run r29); its release 1.8 layout, built with it, derives 3.0 ps (run r31). The 1.0 GHz
-block uses 4.6 ps since release 1.10, derived on the placement of release 1.8's candidate (run r31); its release
-1.10 layout, built with it, derives 3.2 ps (run r35). Release 1.3's grade
-layout needed 1.2 ps, the derivative's 3.0 ps and the compact
-outline's 2.9 ps (5.2 ps in r23). Release 1.2's 1.0 GHz layout would take 4.1 ps,
+The derivative uses 2.6 ps, and its release 1.11 layout derives 2.7 ps (run r36). The grade uses 4.3 ps,
+derived on release 1.7's candidate layout (run r29), and its release 1.11 layout, built with it, derives 3.5 ps
+(run r36). The 1.0 GHz block uses 4.6 ps, derived on the placement of release 1.8's candidate (run r31), and so
+does the compact outline. Their release 1.11 layouts, built with it, derive 2.8 ps and 3.1 ps (run r36).
+Release 1.3's grade layout needed 1.2 ps, the derivative's 3.0 ps and the compact outline's 2.9 ps (5.2 ps in
+r23). Release 1.2's 1.0 GHz layout would take 4.1 ps,
 but a higher margin buys little there: a trial with 5.3 ps on release 1.1 (run r12) put in 860 hold cells
 in place of 607 for 14 ps less setup slack, and one with 3.9 ps on the grade (run r16) put in 1,231 in
 place of 1,105 for 1.4 ps more hold slack at FF.
 
-Each macro clock pin sits behind its own clock gate. In the grade, the derivative and the compact outline,
-and in the 1.0 GHz block until release 1.9, the gate's clock input is taken two levels up the clock tree from where the tree builder balanced it, so the macros are clocked ahead of the registers:
-on the release 1.1 layout (run r13) their mean clock arrival is 27.8 ps (SS), 20.0 ps (TT) and 15.6 ps
-(FF) before the flops' mean, and up to 58.6 ps (SS) for the gates moved furthest. A gate is not moved where
-its clock pin would take more than 50 ps of slew, so that the tree keeps its 65 ps limit. Their inputs' 50 ps of hold then costs few delay cells, and their
-read paths, which limit the clock, gain the same time; the write and address paths into the macros have
-the most setup slack of any paths in the block and pay it. A macro input that still misses hold gets one
-delay cell beside its pin, the smallest that meets the margin.
+Each macro clock pin sits behind its own clock gate. In the grade and the derivative, as in the 1.0 GHz
+block's layouts before release 1.10, the gate's clock input is taken two levels up the clock tree from where
+the tree builder balanced it, so the macros are clocked ahead of the registers: on the release 1.1 layout (run
+r13) their mean clock arrival is 27.8 ps (SS), 20.0 ps (TT) and 15.6 ps (FF) before the flops' mean, and up to
+58.6 ps (SS) for the gates moved furthest. A gate is not moved where its clock pin would take more than 50 ps
+of slew, so that the tree keeps its 65 ps limit. Their inputs' 50 ps of hold then costs few delay cells, and
+their read paths, which limit the clock, gain the same time; the write and address paths into the macros have
+the most setup slack of any paths in the block and pay it. A macro input that still misses hold gets one delay
+cell beside its pin, the smallest that meets the margin.
 
 The slew bound on a move is the tree builder's own aim, so a gate can stay where the tree put it for a
 few ps of slew on one net, and its macro's inputs then need hold cells, about one a bit (run r16). Where a
 move misses the bound, the driver of the gate's new net may take up to ``macro_clock_upsize`` larger sizes
-to carry it. The 1.1 GHz grade uses two, which takes its macro hold cells from 694 to 74. The 1.0 GHz
-layout keeps none, as released in release 1.2; run r16 shows the same change there from 571 macro hold
-cells to 79, with 20 ps more setup slack, for its next layout.
+to carry it. The 1.1 GHz grade and the derivative use two. On release 1.2's layouts two took the grade's macro
+hold cells from 694 to 74 and the 1.0 GHz block's from 571 to 79, with 20 ps more setup slack (run r16).
 
 In place of those moves the flow can give the macro clock gates a tree of their own (``macro_clock_tree``,
 ``flow/macro_tree.tcl``): the gates stay off the register tree while it is built, then take a tree from the
@@ -493,16 +493,26 @@ nets that the register tree puts above their gates, and the tree builder no long
 from gate to macro pin against the registers. On release 1.8's block placement, with a lead of 60 ps, it gave
 1,125 clock buffers in place of 1,232, the flops 22.7 ps apart at SS and 519 hold-repair cells (run r33).
 
-The 1.0 GHz block uses it since release 1.10, with a lead of 60 ps (``macro_clock_tree 60``). Its routed layout
-gives, with sign-off's parasitics (``make macro-clock``, run r35): the 12,495 registers (53 spare flops among
-them) at 268.7 to 289.1 ps, mean 279.1 ps, at SS and 150.3 to 168.6 ps, mean 158.6 ps, at FF; the 34 macro
-clock pins at 205.4 to 230.1 ps, mean 219.6 ps, at SS and 116.8 to 133.0 ps, mean 125.7 ps, at FF; so the
-macros lead the registers by 59.5 ps at SS and 32.9 ps at FF, mean to mean. The clock port drives the two roots,
-the register tree's first delay cell and the macro tree's root buffer, both BUFx12f, over some 10.1 fF of wire,
-14.5 fF in all at SS (the Liberty view's ``clk`` pin: 14.46 fF at SS, 15.37 fF at FF). A macro clock gate's
-enable is launched from the register tree and captured on the gate's own clock, some 60 ps earlier at SS; the
-worst of the 34 enables keeps +133.1 ps of setup at SS (the parent table's gate, from the I4 stage) and +514.0 ps
-at FF, against +40.3 ps for the block's worst path.
+The 1.0 GHz block and the compact outline use it, with a lead of 60 ps (``macro_clock_tree 60``). The block's
+routed layout gives, with sign-off's parasitics (``make macro-clock``, run r36):
+
+==========================================  ==================  ==================
+Clock arrival, ps                           SS                  FF
+==========================================  ==================  ==================
+12,719 registers (53 spare flops)           258.1 to 287.9      147.1 to 168.1
+registers' mean                             274.6               157.0
+34 macro clock pins                         190.7 to 225.4      106.7 to 129.3
+macro pins' mean                            209.9               119.6
+macros' lead, mean to mean                  64.7                37.4
+==========================================  ==================  ==================
+
+The clock port drives the two roots, the register tree's first delay cell and the macro tree's root buffer,
+both BUFx12f, over some 6.1 fF of wire, 9.5 to 10.6 fF in all at SS, and the Liberty view's ``clk`` pin
+carries that load. A macro clock gate's enable is launched from the register tree and captured on the gate's
+own clock, some 60 ps earlier at SS. The worst of the 34 enables keeps +118.0 ps of setup at SS (child bank 7's
+read gate, from the I4 stage) and +503.8 ps at FF, against +45.6 ps for the block's worst path. In the compact
+outline the macros lead the registers by 61.6 ps at SS and 36.3 ps at FF (``make macro-clock OUTLINE=compact``,
+run r36).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -517,12 +527,13 @@ Interface       Edge    Delay        Reason
 ``scan_*``      north   shift only   tester, 3,000 ps in and out at 10 ns; hold kept
 ==============  ======  ===========  ======================================================
 
-The statement gives one delay per interface, and we apply it to the handshake signal running the other way
-as well, because that wire crosses the same distance. Every input but ``up_ready`` is registered in its first
-stage. ``up_ready`` reaches retire's clock gates through the free signals of the upstream and holding
-registers and retire's capture and pick. Every output comes from a register, and each port path has the
-clock period less its budget: 600 ps for the west edge, 450 ps for the lanes and 500 ps for the acks. Ports
-are driven by ``BUFx4_ASAP7_75t_L``; the west and south ports and ``scan_out`` carry 5 fF and the lanes 10 fF.
+The statement gives one delay per interface, and we apply it to the handshake signal running the other way as
+well, because that wire crosses the same distance. Every input but ``up_ready`` is registered in its first
+stage. ``up_ready`` reaches retire's clock gates and per-context registers through the free signals of the
+upstream and holding registers and retire's capture and pick. Every output comes from a register, and each
+port path has the clock period less its budget: 600 ps for the west edge, 450 ps for the lanes and 500 ps for
+the acks. Ports are driven by ``BUFx4_ASAP7_75t_L``; the west and south ports and ``scan_out`` carry 5 fF and
+the lanes 10 fF.
 
 In the shift mode every port but ``rst_n`` and ``test_mode`` is timed against ``clk`` for the tester: the
 scan ports, ``scan_en`` and, for the capture cycle, the functional ports. We give the tester 3,000 ps of the
@@ -598,7 +609,8 @@ parameters, and the locked bench instantiates ``armavir_rte`` as written, so a t
 need a bench of its own. The derivative's design description (made by the Makefile in
 ``build/armavir_rte_inflight16/design.json``) defines the macro as 16 and lists the 128x64 register file among
 the macros, and the flow passes ``INFLIGHT=16`` to synthesis. Without the define the elaboration is the 1.0
-GHz block's, and the final DEFs of the 1.0 GHz block and the grade build byte for byte as released (run r21).
+GHz block's, which run r21 showed by building the final DEFs of the 1.0 GHz block and the grade of that time
+byte for byte as released.
 
 Outline. Synthesis at 16 gave 63,033 cells (against the estimate of about 63,000) and 9,042 um2 of standard
 cells by the LEF. By the floorplan rule the core is (9,042 + 5,764) / 0.56 = 26,439 um2, 185.39 um wide at
@@ -635,35 +647,36 @@ placement's estimate hands its farther group of loads to a ``BUFx4`` beside it (
 Constraints. ``constraints/armavir_rte_inflight16_func.sdc`` and ``_shift.sdc`` are the 1.0 GHz block's, with
 the 128x64 register file among the typical-only macros that get the 10% derate.
 
-Results, from the whole sign-off of run r20:
+Results, from the whole sign-off of run r36:
 
 =====================================  ======================  ======================  =========================
-Figure                                 1.0 GHz block (r14)     derivative (r20)        derivative's target
+Figure                                 1.0 GHz block (r36)     derivative (r36)        derivative's target
 =====================================  ======================  ======================  =========================
-setup slack, func, SS                  +34.9 ps                +39.0 ps                at least 0
-highest clock at SS                    1.036 GHz               1.041 GHz               reported
-hold slack, func, SS / FF              +17.3 / +1.3 ps         +15.1 / +3.9 ps         at least 0
-shift, setup / hold                    +3,597 / +1.3 ps        +3,557 / +3.9 ps        at least 0
-port registers from the mean, SS       26.6 ps                 29.5 ps                 at most 50 ps
-clock-pin slew, TT                     36.0 ps                 36.0 ps                 at most 60 ps
-worst clock-tree pin, SS               56.9 ps                 59.1 ps                 at most 65 ps
-standard-cell power, TT                12.95 mW                13.41 mW                at most 16.8 mW
-of which clock tree / leakage          3.78 / 0.09 mW          4.00 / 0.12 mW          reported
+setup slack, func, SS                  +45.6 ps                +34.8 ps                at least 0
+highest clock at SS                    1.048 GHz               1.036 GHz               reported
+hold slack, func, SS / FF              +13.3 / +4.5 ps         +20.5 / +4.4 ps         at least 0
+shift, setup / hold                    +3,597 / +4.5 ps        +3,633 / +4.4 ps        at least 0
+port registers from the mean, SS       16.5 ps                 22.2 ps                 at most 50 ps
+clock-pin slew, TT                     35.9 ps                 37.5 ps                 at most 60 ps
+worst clock-tree pin, SS               60.4 ps                 57.4 ps                 at most 65 ps
+standard-cell power, TT                13.28 mW                13.80 mW                at most 16.8 mW
+of which clock tree / leakage          3.79 / 0.10 mW          4.17 / 0.12 mW          reported
 static drop, VDD / VSS                 0.97% / 0.92%           1.02% / 0.91%           at most 2%
 SLVT share                             1.4%                    1.5%                    at most 28%
-hold-repair cells                      686                     378                     at most 2,000
-spare cells, share of placed cells     676, 1.2%               1,014, 1.4%             1.0 to 1.5%
-largest register-to-cluster distance   21.0 um                 19.6 um                 at most 25 um
-cells, synthesis / placed              50,185 / 58,542         63,015 / 73,242         about 63,000
+hold-repair cells                      838                     361                     at most 2,000
+spare cells, share of final cells      689, 1.1%               1,014, 1.4%             1.0 to 1.5%
+largest register-to-cluster distance   20.6 um                 19.6 um                 at most 25 um
+cells in the final layout              59,960                  73,469                  reported
 =====================================  ======================  ======================  =========================
 
-The highest clock is the period less the worst setup slack at SS: 1 / (1.000 - 0.0390) ns. Where the 1.0 GHz
-block is set by the retire bitmap, the derivative is set by ack port 1's ``entry0`` registers into port 0's
-clock-gate enable (``make path-classes``: class other). Its retire bitmap, 16 slots wide, ends at +52.6 ps in
-the flow's own timing of the final layout, behind the count-bank read-modify-write at +49.9 ps and that path
-at +30.6 ps. The flow and its margins are the 1.0 GHz block's, with the hold margin of 2.6 ps: on the
-derivative's layout the 99th percentile of the estimate against extraction is 2.97 ps (1,640 ends within
-15 ps, run r20), and the repair on extracted parasitics leaves sign-off's hold at FF at +3.9 ps.
+The highest clock is the period less the worst setup slack at SS: 1 / (1.000 - 0.0348) ns. Both
+configurations are set by a count bank's forwarding select ``a4_write`` into its read-modify-write register
+``a4_data[63]`` (bank 3 in the 1.0 GHz block, bank 7 in the derivative). The derivative is placed at a density
+of 0.62 with the 1.0 GHz block's settings from before release 1.10, and with the hold margin of 2.6 ps: on the
+derivative's layout the 99th percentile of the estimate against extraction is 2.63 ps (1,006 ends within
+15 ps, run r36), and the repair on extracted parasitics leaves sign-off's hold at FF at +4.4 ps. At 0.65 its
+global route ended 5 tracks over at the stage, 3 of them among the retire's in-flight flags and pick registers
+(run r36).
 
 Compact outline
 ---------------
@@ -702,51 +715,55 @@ and its macro grids follow the macros, so every macro keeps its straps: the pare
 um and M5 at 1.08 um, every bank its M7 straps at 4.32 um. The spare grid is 9 by 7 (pitch 19 um), where the
 1.0 GHz pitch gave 47 clusters and 1.07% of the placed cells, and the keep-out band along the context table's
 pin edge follows the placed table (``spare_keepouts_context``: 1 um inside its pin edge to 4 um outside, 1 um
-beyond its bottom and top).
+beyond its bottom and top). As in the 1.0 GHz block, no cluster stands in the middle of the channel between
+count banks 1 and 2 (x 38.3 to 57.7, y 24.0 to 36.0 um), where a cluster among bank 1's read-modify-write loop
+left the global route one track over (run r36). The strip under count bank 4 is not kept out.
 
 Each count bank's read-modify-write stage (the A3 to A5 registers, 272 a bank) stands in its guide in front of
 the bank's pins, since the scan swap keeps each new scan flop in its old flop's group. No register is more
 than 12 um from its bank's pin edge (``make rmw-distance OUTLINE=compact``), so the read and write data no
 longer cross the count row (run r25). With the loop at its banks the middle band filled while the child-row
-channels stayed thin, so the channels and the east strip are held to 70% during global placement, not 55%,
-and the placer aims at a density of 0.70. The global route then ends without overflow.
+channels stayed thin, so the channels are held to 70% during global placement, not 55%, the east strip to 55%,
+and the placer aims at a density of 0.70. The global route ends one track over on one gcell edge at the stage,
+in the strip under count bank 4 beside the M5 strap, and is clean after the stage's repair and in the route
+stage's own run (run r36, ``signoff/pending``).
 
-Flow. The macro clock gates' drivers may take two larger sizes, and the ECO reads the port delays after its
-extraction. The macro clock step keeps a move only if the registers behind every cell that it shifts stay
-within 40 ps of each other (``macro_clock_skew``). Unbounded, its moves and the gate split took the flops from
-27.9 ps apart after the tree builder to 74.7 ps (r23), so the gate split stays off, as in the 1.0 GHz block
-(run r27).
+Flow. The compact outline takes the 1.0 GHz block's settings: the read-data guide beside the context table,
+the macro clock gates on a tree of their own 60 ps ahead of the registers (section Clocking) and the hold
+margin of 4.6 ps. Placement and repair price power at 2, not 3 as in the block, because at 3 the global route
+ended 6 tracks over at the stage (run r36). The ECO reads the port delays after its extraction.
 
 Constraints. ``constraints/armavir_rte_compact_func.sdc`` and ``_shift.sdc`` are the 1.0 GHz block's.
 
-Results, from the whole sign-off of run r27:
+Results, from the whole sign-off of run r36:
 
 =====================================  ======================  ======================  =========================
-Figure                                 1.0 GHz block (r14)     compact (r27)           compact target
+Figure                                 1.0 GHz block (r36)     compact (r36)           compact target
 =====================================  ======================  ======================  =========================
-setup slack, func, SS                  +34.9 ps                +38.6 ps                at least 0
-highest clock at SS                    1.036 GHz               1.040 GHz               reported
-hold slack, func, SS / FF              +17.3 / +1.3 ps         +12.5 / +2.5 ps         at least 0
-shift, setup / hold                    +3,597 / +1.3 ps        +3,620 / +2.5 ps        at least 0
-flops' skew, SS                        42.9 ps                 37.6 ps                 at most 45 ps
-port registers from the mean, SS       26.6 ps                 16.9 ps                 at most 50 ps
-clock-pin slew, TT                     36.0 ps                 36.8 ps                 at most 60 ps
-worst clock-tree pin, SS               56.9 ps                 60.6 ps                 at most 65 ps
-standard-cell power, TT                12.95 mW                12.80 mW                at most 13.2 mW
-of which clock tree / leakage          3.78 / 0.09 mW          3.64 / 0.11 mW          reported
-static drop, VDD / VSS                 0.97% / 0.92%           0.92% / 0.93%           at most 2%
-SLVT share                             1.4%                    3.5%                    at most 28%
-hold-repair cells                      686                     540                     at most 1,000
-spare cells, share of placed cells     676, 1.2%               676, 1.16%              1.0 to 1.5%
-largest register-to-cluster distance   21.0 um                 21.0 um                 at most 25 um
-read-modify-write registers > 12 um    not held                none (worst 6.3 um)     none
-utilization, start / final             56.0% / 63.6%           62.0% / 70.1%           reported
-global-route overflow, flow            1 track on 1 edge       none                    none
+setup slack, func, SS                  +45.6 ps                +43.7 ps                at least 0
+highest clock at SS                    1.048 GHz               1.046 GHz               reported
+hold slack, func, SS / FF              +13.3 / +4.5 ps         +17.2 / +3.7 ps         at least 0
+shift, setup / hold                    +3,597 / +4.5 ps        +3,673 / +3.7 ps        at least 0
+flops' skew, SS                        30.9 ps                 26.8 ps                 at most 45 ps
+port registers from the mean, SS       16.5 ps                 13.9 ps                 at most 50 ps
+clock-pin slew, TT                     35.9 ps                 37.1 ps                 at most 60 ps
+worst clock-tree pin, SS               60.4 ps                 60.2 ps                 at most 65 ps
+standard-cell power, TT                13.28 mW                13.64 mW                at most 13.2 mW
+of which clock tree / leakage          3.79 / 0.10 mW          4.08 / 0.10 mW          reported
+static drop, VDD / VSS                 0.97% / 0.92%           0.92% / 0.92%           at most 2%
+SLVT share                             1.4%                    1.7%                    at most 28%
+hold-repair cells                      838                     475                     at most 1,000
+spare cells, share of final cells      689, 1.1%               676, 1.13%              1.0 to 1.5%
+largest register-to-cluster distance   20.6 um                 21.8 um                 at most 25 um
+read-modify-write registers > 12 um    none (worst 6.3 um)     none (worst 6.3 um)     none
+utilization, start / final             56.0% / 64.5%           62.0% / 71.3%           reported
+global-route overflow at the stage     none                    1 track on 1 edge       none
 =====================================  ======================  ======================  =========================
 
-The highest clock is 1 / (1.000 - 0.0386) ns, set by count bank 0's forwarding select ``a4_write`` into its
-``a4_data`` registers. The route stage's fresh global route ahead of detailed routing ends one track over on
-one edge, and detailed routing is clean.
+The highest clock is 1 / (1.000 - 0.0437) ns, set by count bank 4's macro read into its read-modify-write
+register ``a4_data[63]``, an estimate because it runs through a macro. Both configurations draw more
+standard-cell power than the 13.2 mW target, and the compact outline's global route ends one track over at the
+stage, so those rows stand open in ``signoff/pending``. Detailed routing is clean in both.
 
 Memories
 --------
@@ -787,7 +804,7 @@ Die           176.796      136.890       24,202
 
 The core sits 2.16 um inside the die on every side. Later RTL changes need a reason from a sign-off report,
 the review table or a failing test, and the floorplan keeps this outline. Every released layout of the 1.0 GHz
-block and the grade, release 1.10's included (run r35), stands in it with the pin order of
+block and the grade, release 1.11's included (run r36), stands in it with the pin order of
 ``flow/pin_order.txt``, and the committed abstract view ``views/armavir_rte.lef`` is the same for all of them.
 
 Macros keep orientations R0, MY, MX or R180, because their pins sit on M4 along the west edge of each
@@ -809,13 +826,13 @@ alternate between the two layers. Packed at the least pitch on one layer, the 12
 12 um of the west edge and crowded the tracks behind them. Every macro has a halo. No blockage stands in
 the finished layout, but during global placement the channels of the child row and the east strip, which
 carry the child banks', the tables' and the lanes' pins, are held to a share of the placer's aim (70% for the
-channels and 55% for the strip in the 1.0 GHz block and the grade, 70% for both in the compact outline and
-55% for both in the derivative), so that the
+channels and 55% for the strip in the 1.0 GHz block, the grade and the compact outline, and 55% for both in the
+derivative), so that the
 logic around them does not take the tracks those pins need.
 
 Release 1.7 rebuilt the 1.0 GHz block and the 1.1 GHz grade in this outline with each count bank's
 read-modify-write registers held at its pin edge and the macro clock step bounded, in three attempts each (run
-r29). Neither layout met every target, so both keep their released layouts. The block's global route ended one
+r29). Neither layout met every target, so neither was released. The block's global route ended one
 track over after repair in the best attempt, at the context table's pin edge, where only M6 crosses the table.
 The grade's best layout met every target but the hold-repair cells (1,462 against 1,000): bounded to keep the
 flops' skew within 45 ps, the macro clock step left most macros balanced with the registers, and their inputs
@@ -823,34 +840,31 @@ took delay cells.
 
 Release 1.8 guided the context table's read data to the strip beside its read-data pins (``table_read_guide``):
 each bit's only load, the I4 register's reset gate, stands there, so no read-data net crosses the table's edge
-(run r31). The grade, whose strip is 14 um wide and whose macros move 1.8 um west, takes that layout, with the
-registers at their banks, the macro clock step bounded at 40 ps and the tree builder's bound at 30 ps; its
-global route ends clean and it meets every target. The block's layout with the guide also routed clean, after a
-spare keep-out between count banks 1 and 2, but drew 0.07 mW over its power target, so the block kept release
-1.2's layout. Release 1.9 gave that placement's macro clock gates a tree of their own (section Clocking), and
-release 1.10 takes that layout for the 1.0 GHz block (runs r33, r35): the read-data guide, the registers at
-their banks, the spare keep-out between count banks 1 and 2 (x 40.0 to 61.1, y 24.0 to 36.0 um), the child-row
-channels at 70% and the east strip at 55% during global placement, in this frozen outline and pin order. Its
-global route ends one track over on one gcell edge at the stage, on the context table's pin edge, and clean
-after repair (``signoff/pending``). Signals route on M1 to M7. The power grid has M1 and M2
+(run r31). The grade, whose strip is 14 um wide and whose macros move 1.8 um west, takes the guide with the
+registers at their banks, the macro clock step bounded at 40 ps and the tree builder's bound at 30 ps. The
+1.0 GHz block takes the guide, the registers at their banks, a spare keep-out between count banks 1 and 2
+(x 40.0 to 61.1, y 24.0 to 36.0 um), the child-row channels at 70% and the east strip at 55% during global
+placement, and the macro clock gates on a tree of their own (section Clocking), in this frozen outline and pin
+order. In release 1.11's layouts (run r36) the global route of the block and of the grade is clean at the
+stage. Signals route on M1 to M7. The power grid has M1 and M2
 rails, M5 and M6 straps, sparse M7 straps that join M6 to M8, and M8 and M9 straps that carry power only.
 The block's supply pins are its M9 straps.
 
-The macros draw most of the current (about 96 of 111 mW on the workload, each 1R1W bank about 7 mA), so
-the grid is densest above them. M8 straps are 1.6 um wide at a 5.4 um pitch and M9 straps 1.6 um at
-10.8 um, since neither carries signals. Core M7 straps stay 21.6 um apart to spare the signal tracks, but
-over each bank the macro grid adds M7 straps at 4.32 um (8.64 um over the context table), so the current
-reaches M8 within about 2 um of M6. The parent table is only 6 um tall and sat under a single M6 strap, so
-it gets its own M6 straps at 2.16 um and M5 macro straps at 1.08 um. Static IR drop must stay within 2% of the supply on each rail,
-with 2 mW added for each single-port macro and 3 mW for each 1R1W macro.
+The macros draw most of the current (about 96 of 111 mW on the workload, each 1R1W bank about 7 mA), so the
+grid is densest above them. M8 straps are 1.6 um wide at a 5.4 um pitch and M9 straps 1.6 um at 10.8 um, since
+neither carries signals. Core M7 straps stay 21.6 um apart to spare the signal tracks, but over each bank the
+macro grid adds M7 straps at 4.32 um (8.64 um over the context table), so the current reaches M8 within about
+2 um of M6. The parent table is only 6 um tall and sat under a single M6 strap, so it gets its own M6 straps
+at 2.16 um and M5 macro straps at 1.08 um. Static IR drop must stay within 2% of the supply on each rail, with
+2 mW added for each single-port macro and 3 mW for each 1R1W macro.
 
 Spare cells
 -----------
 
 The layout carries spare cells in its base layers, so that a fault found after the base layers are made can
-be mended in metal alone (release 1.2; ``flow/spares.tcl``, settings in ``flow/settings.tcl``). They sit in
-clusters of 13 cells: in the 1.0 GHz block's release 1.10 layout 53 clusters, 689 cells in all, 1.2% of the
-58,365 placed cells (run r35; release 1.2's layout had 52 and 676). Each cluster holds:
+be mended in metal alone (``flow/spares.tcl``, settings in ``flow/settings.tcl``). They sit in clusters of 13
+cells. The 1.0 GHz block's release 1.11 layout has 53 clusters, 689 cells in all, 1.1% of the 59,960 cells of
+the final layout, and every register lies within 20.6 um of a usable cluster (run r36). Each cluster holds:
 
 ==========  ===================  =====  ==================================================================
 Kind        Cell                 Count  Why
@@ -896,16 +910,15 @@ flops stay off the clock net while the tree is built, and each then joins the le
 the tree neither balances them nor reaches out to the clusters. As sinks of the tree builder, the 52 flops
 drew 0.066 mW themselves; on their neighbours' leaves, 0.018 mW (trial layouts, run r14). So a spare flop is
 clocked like the registers around it, gated or not: ``build/armavir_rte/cts/spare_clocks.txt`` lists each
-flop's leaf, and a fix that needs another clock for its register takes a cluster whose flop has it (on the
-release 1.10 layout three flops, in clusters c12, c49 and c51, sit on the ungated clock and the rest behind
-clock gates; in release 1.2's layout they were c20's and c50's).
+flop's leaf, and a fix that needs another clock for its register takes a cluster whose flop has it.
 A flop with its clock pin tied off would leave the clock pin unclocked, which the constraint checks of the
 flow and of sign-off reject.
 
 Scan. The spare flops are in no scan chain: their SI, SE and D sit on the low tie. The 16 chains, their
-balance (777 or 778 flops) and the pin order stay as they were, and the scan checks of the flow, of the
-floorplan and of the shift simulation pass over the ``spare_c*`` flops by name. A spare flop taken into
-service by a fix is therefore a register without scan access, which the fix's record must state.
+balance (791 or 792 flops in the 1.0 GHz block, run r36) and the pin order stay as they were, and the scan
+checks of the flow, of the floorplan and of the shift simulation pass over the ``spare_c*`` flops by name. A
+spare flop taken into service by a fix is therefore a register without scan access, which the fix's record
+must state.
 
 Sign-off's structure check lists nothing for the spares: their outputs are left unconnected rather than on
 nets without loads, so it finds no unread or constant net among them. The equivalence checks pass over them,
@@ -915,4 +928,5 @@ A fix is a change list for ``flow/eco_drill.tcl`` (``eco/README.rst``): it puts 
 rewiring them, adds, removes, moves and resizes no cell, and routes only the touched nets with every other
 net held. Run r15 made a reset-value change and a new register with its read path this way on release 1.2's
 layout, on M1 to M3 and V1 and V2 alone, and run r35 made the same change on release 1.10's layout with a
-change list of its own.
+change list of its own. That drill runs at commit c6bbe35, and no drill has been made on release 1.11's
+layouts.

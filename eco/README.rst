@@ -3,8 +3,10 @@ Metal-only ECO drill
 
 The drill shows that a late fix can be made in metal alone with the spare cells of the released layout
 (``doc/spec.rst``, section Spare cells). Its records are ``runs/r15_eco_drill.rst`` on release 1.2's layout and
-``runs/r35_release_1_10.rst`` on release 1.10's, the one that ``drill_changes.txt`` is now written for; a list
-names the routed netlist's nets and spares, so each new layout needs its own.
+``runs/r35_release_1_10.rst`` on release 1.10's, the one that ``drill_changes.txt`` is written for. A list names
+the routed netlist's nets and spares, so it applies only to the layout that it was written for: the patch and
+the list run at commit c6bbe35, which builds release 1.10's layout. Release 1.11 laid every configuration out
+again on new RTL, and no drill was written for its layouts.
 
 ``drill.patch``
     The change, as a patch to ``rtl/`` that the released RTL does not carry: TIMEOUT is 8,192 after reset in

@@ -185,7 +185,7 @@ set area_per_power 3
 # price of period in area (percent of area for 1% of period); empty keeps the default
 set area_per_period {}
 # Hold margin from the layout's own extraction (make hold-margin): 4.6 ps on the placement of release 1.8's
-# candidate (run r31); release 1.10's layout, built with it, derives 3.2 ps (run r33).
+# candidate (run r31); release 1.11's layout, built with it, derives 2.8 ps (run r36).
 set hold_margin 4.6
 set cts_hold_repair 1
 # After global routing only the ends that miss the margin are repaired: the clock-tree stage has already given
@@ -196,8 +196,8 @@ set macro_clock_levels 2
 # slew on the placement's estimate that a moved gate's clock pin may take: the tree builder's own aim at the
 # registers, so that the routed tree keeps the 65 ps limit
 set macro_clock_slew 50
-# larger sizes that the driver of a moved gate's new net may take to keep that slew; 0 in the 1.0 GHz layout,
-# which stays as released (release 1.2), though its count-bank write gates then stay put (run r16)
+# larger sizes that the driver of a moved gate's new net may take to keep that slew; 0 in the 1.0 GHz block,
+# whose macro clock gates take a tree of their own in place of the moves (below)
 set macro_clock_upsize 0
 # skew of the registers (ps, latest arrival on the placement's estimate) that the moves may widen the tree to;
 # empty for no bound, as in the derivative
