@@ -5,9 +5,56 @@ Releases 1.0 to 1.2 of armavir_rte each made a new layout of the 1.0 GHz block. 
 added a configuration and left the released layouts byte for byte as they were, release 1.6 gave the
 compact outline a new layout, release 1.7 tried new layouts of the 1.0 GHz block and the grade and kept
 neither, release 1.8 gave the grade a new layout, release 1.9 tried new layouts of the 1.0 GHz block against
-its clock tree and kept none, and release 1.10 gave the 1.0 GHz block the best of them. The newest release comes first. Each section names its layout commit and the
+its clock tree and kept none, release 1.10 gave the 1.0 GHz block the best of them, and release 1.11 mended
+retire and laid out all four configurations again. The newest release comes first. Each section names its layout commit and the
 runs under ``runs/`` that hold its figures, and lists the limits that belong to that release. The targets against the current figures, the open items and the limits
 common to every configuration are in the README.
+
+Release 1.11
+------------
+
+Release 1.11 mends two faults of the RTL, both in retire and its neighbours (``runs/r36_release_1_11.rst``,
+review rows RR-24 and RR-25). R1 held each run through its tag read and picked nothing else for those two
+cycles, so after ``up_ready`` had been held low, contexts with child windows of 1 retired 333 segments per 1000
+cycles where 1000 are due. A run now spends one cycle in R1 and waits for its tag and the holding register in
+one of three R2 entries, while R1 picks another context in every cycle with the holding register free. The
+design's assertions, which fired in a scan shift, are off while ``test_mode`` is high. The locked bench's
+backpressure and reset runs, which failed on release 1.10's RTL, pass, the latencies stay at 5 and 9 cycles,
+and the pipeline model passes with the new rule and with a second context. The RTL is frozen at commit fb5b75e;
+the outlines, pin orders and locked limits are unchanged.
+
+Every configuration was laid out again from that RTL (settings of commits 545b462 and 6432c17):
+
+* the 1.0 GHz block with release 1.10's settings and placement and repair pricing power at 3: SIGNOFF PASS,
+  setup +45.6 ps at SS, hold +4.5 ps at FF, the global route clean at the stage and after repair and one track
+  over in the route stage's own run, 838 hold-repair cells and 13.28 mW of standard-cell power;
+* the 1.1 GHz grade with release 1.8's settings and power priced at 3: SIGNOFF PASS, setup +21.9 ps, hold
+  +2.8 ps, the global route clean at the stage and after repair and four tracks over in the route stage's own
+  run, 619 hold-repair cells and 14.96 mW;
+* the derivative placed at density 0.62: SIGNOFF PASS, setup +34.8 ps, hold +4.4 ps, global route clean at the
+  stage and one track over after its repair, 13.80 mW;
+* the compact outline with the 1.0 GHz block's settings and a spare keep-out between count banks 1 and 2:
+  SIGNOFF PASS, setup +43.7 ps, hold +3.7 ps, global route one track over at the stage, 13.64 mW.
+
+The 1.0 GHz block's global route, open since release 1.1, is clean at the stage, so its pending row is closed.
+The hand-off views are the new layouts' (the LEFs are unchanged). The ECO drill's patch and change list stay in
+``eco/`` for release 1.10's layout and run at commit c6bbe35; no drill was written for the new layouts.
+
+Limits of release 1.11
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The 1.0 GHz block draws 13.28 mW of standard-cell power and the compact outline 13.64 mW, both against
+  13.2 mW (``signoff/pending``). The retire's new registers cost 0.10 mW, and each layout's clock tree and
+  repair buffers the rest; three and four attempts did not bring either under the target.
+* The compact outline's global route ends one track over on one edge at the stage and is clean after the
+  stage's repair; the derivative's is clean at the stage and one track over after its repair. Both have physical
+  tracks free, and detailed routing is clean (``signoff/pending``).
+* Three runs may now wait in R2 at once. The pipeline model shows two of them (two contexts, without disable
+  and flush), and the bound of three rests on the argument in the RTL and its ``run_entry_free`` assertion.
+* The hold margins derived on the new layouts are 2.8 ps (block), 3.5 ps (grade), 2.7 ps (derivative) and
+  3.1 ps (compact outline), against 4.6, 4.3, 2.6 and 4.6 ps in use. The derivative's is 0.1 ps over its
+  margin, and its sign-off hold is +4.4 ps at FF.
+* The spares were derived on the new layouts, but no drill was run on them.
 
 Release 1.10
 ------------

@@ -94,6 +94,10 @@ r35    c6bbe35     release 1.10: the       +40.3,     0      +4.1,      1, 0, 0,
                    block takes d3; four    +57.6,            +3.5,      0                9,203,
                    release runs; drill     +39.0,            +3.9,                       11,003,
                    sign-off PARTIAL        +38.6             +2.5                        9,001
+r36    411258f     release 1.11: retire    +45.6,     0      +4.5,      0, 0, 1,  0      9,252,      ``r36_release_1_11.rst``
+                   picks every cycle;      +21.9,            +2.8,      1                9,314,
+                   four new layouts,       +34.8,            +4.4,                       11,077,
+                   release runs            +43.7             +3.7                        9,238
 =====  ==========  ======================  =========  =====  =========  ========  =====  ==========  ===================================
 
 Sign-off's figures of the last whole run of each configuration, which ``signoff run --record`` writes, are
