@@ -211,6 +211,13 @@ compact outline        ``ede98e70...25``   SIGNOFF PASS, 31 passed     26 min
 Every own check passed in each run, and sign-off compared the record, 20 of 20 items. Each clone built the same
 final DEF as the record run in place.
 
+CI
+--
+
+CI on a clean clone of commit 75b9430 with an empty ``HOME``, alone on the machine (``.ci/run``, which calls
+``make ci``): the four configurations side by side passed in 7.1 min (release 1.10: 6.4 min), the lock, design
+and bench groups, the placed layouts' early sign-off and the equivalence of each placed netlist among its steps.
+
 What stays open
 ---------------
 
