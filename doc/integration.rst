@@ -540,9 +540,10 @@ Known limits
 * The ack latency bound of 6 cycles holds only when a bank's acks do not compete with issue writes in every
   cycle (:doc:`interface`, section "Requests that meet").
 * The 1.0 GHz block's global route is clean at the stage and after the stage's repair, and detailed routing is
-  clean (run r36). The derivative's global route, beside the retire's pick registers, and the compact outline's,
-  in the strip under count bank 4, end one gcell edge one track over the capacity they may use at the stage,
-  with physical tracks free, and are clean after the stage's repair (``signoff/pending``). A change ahead of
+  clean (run r36). The compact outline's global route ends one gcell edge one track over the capacity it may
+  use at the stage, in the strip under count bank 4, and is clean after the stage's repair. The derivative's is
+  clean at the stage, and the stage's repair leaves one edge beside the retire's pick registers one track over.
+  Both have physical tracks free there, and detailed routing is clean (``signoff/pending``). A change ahead of
   global routing should be judged at that stage first.
 * The block carries 689 spare cells in 53 clusters for metal-only fixes (:doc:`spec`, section Spare cells;
   ``eco/README.rst``); a fix made with them leaves the base layers and the clock tree as they are, and a

@@ -10,8 +10,9 @@ set frozen_core_height 142.560
 # With the 1.0 GHz block's density of 0.70 and routability aim of 0.9, the global route ended 6 tracks over
 # the capacity it may use, on 6 scattered edges; a density of 0.65 with an aim of 0.85 ends with none, and
 # context 28's retire registers, split off their gate at 0.70, come back within 28.4 ps of the flops' mean at
-# SS in place of 48.4 (run r19). With release 1.11's retire the global route ended 5 tracks over at the stage, 4 of
-# them among the retire's pick registers, and 1 at 0.62 (run r36).
+# SS in place of 48.4 (run r19). With release 1.11's retire the global route ended 5 tracks over at the stage, 3 of
+# them among the retire's in-flight flags and pick registers; at 0.62 it is clean at the stage, and the stage's
+# repair leaves one edge one track over (run r36).
 set place_density 0.62
 set routability_target 0.85
 # Placement and repair price power as the 1.0 GHz block did before release 1.11 (run r36).
